@@ -1,0 +1,31 @@
+UNIT_CORE_BUILD := build/unit_core
+UNIT_CORE_RTL := rtl/dspc_pkg.sv rtl/lib/dspc_clock_gate.sv $(sort $(wildcard rtl/core/*.sv))
+UNIT_CORE_BENCH := models/cells/ICGx1_ASAP7_75t_R.sv tests/unit/core/core_tb.sv
+UNIT_CORE_WIDTHS := 32 16
+
+.PHONY: unit-core unit-core-lint unit-core-synth
+
+unit-core: $(foreach width,$(UNIT_CORE_WIDTHS),$(UNIT_CORE_BUILD)/mul$(width)/core_tb) $(UNIT_CORE_BUILD)/cases/list.txt
+	python3 tests/unit/core/run.py --cases $(UNIT_CORE_BUILD)/cases $(foreach width,$(UNIT_CORE_WIDTHS),$(UNIT_CORE_BUILD)/mul$(width)/core_tb)
+
+$(UNIT_CORE_BUILD)/cases/list.txt: tests/unit/core/cases.py tests/unit/core/rv32.py
+	python3 tests/unit/core/cases.py $(UNIT_CORE_BUILD)/cases
+
+$(UNIT_CORE_BUILD)/mul%/core_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GMUL_WIDTH=$* \
+		--top-module core_tb -Mdir $(UNIT_CORE_BUILD)/mul$* -o core_tb $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
+
+unit-core-lint:
+	for width in $(UNIT_CORE_WIDTHS); do \
+		verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -GMUL_WIDTH=$$width \
+			--top-module dspc_core $(UNIT_CORE_RTL) models/cells/ICGx1_ASAP7_75t_R.sv || exit 1; \
+	done
+
+unit-core-synth:
+	mkdir -p $(UNIT_CORE_BUILD)/synth
+	for width in $(UNIT_CORE_WIDTHS); do \
+		yosys -m slang -q -l $(UNIT_CORE_BUILD)/synth/mul$$width.log -p "read_verilog tests/unit/core/icg_blackbox.v; \
+			read_slang -Irtl $(UNIT_CORE_RTL) --top dspc_core -G MUL_WIDTH=$$width; \
+			synth -top dspc_core; check -assert" -p 'select -assert-none t:$$_DLATCH*; stat' || exit 1; \
+		awk '/cells$$/ {count = $$1} END {print "mul'$$width' cells", count}' $(UNIT_CORE_BUILD)/synth/mul$$width.log; \
+	done

@@ -1,0 +1,39 @@
+import argparse
+import pathlib
+import subprocess
+
+# ready and stall percentages with the seed for each pass over the cases
+PROFILES = [(100, 0, 1), (60, 30, 2), (25, 70, 3)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", type=pathlib.Path, required=True)
+    parser.add_argument("binaries", type=pathlib.Path, nargs="+")
+    arguments = parser.parse_args()
+
+    names = (arguments.cases / "list.txt").read_text().split()
+    if not names:
+        raise SystemExit("no cases listed")
+    passed = 0
+    failed = []
+    for binary in arguments.binaries:
+        for name in names:
+            for ready, stall, seed in PROFILES:
+                command = [str(binary), f"+case={arguments.cases / name}", f"+ready={ready}", f"+stall={stall}",
+                           f"+seed={seed}"]
+                result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+                label = f"{binary.parent.name} {name} ready={ready} stall={stall}"
+                if result.returncode == 0 and any(line.startswith("PASS") for line in result.stdout.splitlines()):
+                    passed += 1
+                else:
+                    failed.append(label)
+                    print(f"FAIL {label}")
+                    print("\n".join(result.stdout.splitlines()[:20]))
+    print(f"{passed} passed, {len(failed)} failed")
+    if failed or passed == 0:
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()
