@@ -1,0 +1,101 @@
+set_units -time ps -capacitance fF
+
+# cluster clock
+create_clock -name clk_cluster -period 1250 [get_ports clk_cluster]
+set_clock_uncertainty -setup 40 [get_clocks clk_cluster]
+set_clock_uncertainty -hold 8 [get_clocks clk_cluster]
+
+# fabric clock
+create_clock -name clk_fabric -period 1000 [get_ports clk_fabric]
+set_clock_uncertainty -setup 30 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
+
+# link receive clocks
+foreach port [get_ports *_rx_clk] {
+  set name [get_name $port]
+  create_clock -name $name -period 1250 $port
+  set_clock_uncertainty -setup 40 [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+}
+
+# forwarded clocks
+foreach port [get_ports *_tx_clk] {
+  set name [get_name $port]
+  create_generated_clock -name $name -source [get_ports clk_cluster] -master_clock clk_cluster -divide_by 1 $port
+  set_clock_uncertainty -setup 40 [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+}
+
+# test straps
+# func holds the test-mode clock muxes on their functional inputs and the scan flops on their data pins.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+
+# links, data against the forwarded clock at the pin
+foreach port [get_ports *_rx_clk] {
+  set link [string range [get_name $port] 0 end-7]
+  set inputs [get_ports "${link}_rx_data* ${link}_rx_valid"]
+  set_input_delay -clock [get_name $port] -max 500 $inputs
+  set_input_delay -clock [get_name $port] -min 0 $inputs
+}
+foreach port [get_ports *_tx_clk] {
+  set link [string range [get_name $port] 0 end-7]
+  set outputs [get_ports "${link}_tx_data* ${link}_tx_valid"]
+  set_output_delay -clock [get_name $port] -max 750 $outputs
+  set_output_delay -clock [get_name $port] -min 0 $outputs
+}
+
+# pass-through bus
+set fabric [at_mean_arrival clk_fabric]
+set_input_delay {*}$fabric -max 500 [get_ports {pass_south_in* pass_north_in*}]
+set_input_delay {*}$fabric -min 0 [get_ports {pass_south_in* pass_north_in*}]
+set_output_delay {*}$fabric -max 500 [get_ports {pass_south_out* pass_north_out*}]
+set_output_delay {*}$fabric -min 0 [get_ports {pass_south_out* pass_north_out*}]
+
+# stream ports
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid}]
+set_input_delay {*}$fabric -max 450 $stream_inputs
+set_input_delay {*}$fabric -min 0 $stream_inputs
+set_output_delay {*}$fabric -max 450 $stream_outputs
+set_output_delay {*}$fabric -min 0 $stream_outputs
+
+# resets
+# both resets are asynchronous at the port and released by synchronizers in each domain, so only a bound applies.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_cluster_n rst_fabric_n}]
+set_false_path -hold -from [get_ports {rst_cluster_n rst_fabric_n}]
+
+# full wires at the cluster edge
+# full is asynchronous at both ends of a link. The bound covers the tile's own stretch as well as the port buffer, since it is this cluster's share of the flat bound.
+set_max_delay 1000 -ignore_clock_latency -to [get_ports *_rx_full]
+set_false_path -hold -to [get_ports *_rx_full]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports *_tx_full] -to [get_pins u_tile_*/*_tx_full]
+set_false_path -hold -from [get_ports *_tx_full]
+
+# full wires inside the cluster
+# the full wires between tiles and from the tiles to the gateway cross 52 um to 330 um of spine, and are asynchronous like those at the edge.
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
+set_false_path -hold -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_tile_*/spine_net2_rx_full]
+set_false_path -hold -through [get_pins u_tile_*/spine_net2_rx_full]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_tile_*/spine_net2_tx_full]
+set_false_path -hold -to [get_pins u_tile_*/spine_net2_tx_full]
+
+# stream buffer crossings
+# the Gray pointers and reset handshakes of the two 64x64 buffers cross between the asynchronous fabric and cluster clocks. They are bounded under one fabric period so that two pointer values never overtake each other.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_cluster]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_cluster] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_cluster]
+set_false_path -hold -from [get_clocks clk_cluster] -to [get_clocks clk_fabric]

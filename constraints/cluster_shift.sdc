@@ -1,0 +1,30 @@
+set_units -time ps -capacitance fF
+
+# cluster clock
+create_clock -name clk_cluster -period 5000 [get_ports clk_cluster]
+set_clock_uncertainty -setup 40 [get_clocks clk_cluster]
+set_clock_uncertainty -hold 8 [get_clocks clk_cluster]
+
+# test straps
+# shift puts every register on clk_cluster through the test-mode clock muxes and selects the scan data pins.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+
+# every port
+set cluster [at_mean_arrival clk_cluster]
+set_input_delay {*}$cluster -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$cluster -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$cluster -max 2000 [all_outputs]
+set_output_delay {*}$cluster -min 0 [all_outputs]

@@ -1,0 +1,226 @@
+source flow/cluster/read.tcl
+read_verilog $::env(BUILD)/synth.v
+link_design dspc_cluster
+read_sdc $::env(LEVEL_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# outline
+set tile [$db findMaster dspc_tile]
+set tile_width [microns [$tile getWidth]]
+set tile_height [microns [$tile getHeight]]
+set site_width 0.054
+set row_height 0.270
+
+set ring 5.0
+set channel 4.0
+set spine 52.0
+set width [expr {ceil((2 * ($ring + $tile_width) + $spine) / $site_width) * $site_width}]
+set height [expr {ceil((2 * $ring + 4 * $tile_height + 3 * $channel) / $row_height) * $row_height}]
+puts "cluster outline [format %.3f $width] x [format %.3f $height] um, tile $tile_width x $tile_height um"
+
+initialize_floorplan -site $site_name -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+source $kit_dir/openRoad/make_tracks.tcl
+
+# tiles
+# east tiles are mirrored so that their spine side faces west. place_macro puts the pins on track.
+set east_x [expr {$width - $ring - $tile_width}]
+for {set row 0} {$row < 4} {incr row} {
+  set y [expr {$ring + $row * ($tile_height + $channel)}]
+  place_macro -macro_name u_tile_w$row -location [list $ring $y] -orientation R0
+  place_macro -macro_name u_tile_e$row -location [list $east_x $y] -orientation MY
+}
+set spine_left [expr {$ring + $tile_width}]
+set spine_right [expr {$width - $ring - $tile_width}]
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+
+# stream buffers
+# both 64x64 buffers stand against the tiles at the south end of the spine with their pins facing inwards, so that the gateway lies between them.
+set buffers [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? [$inst getName] : [continue]}}]]
+set buffer_width [microns [[$db findMaster fakeregfile_64x64] getWidth]]
+set buffer_y [expr {$ring + 2.0}]
+place_macro -macro_name [lindex $buffers 0] -location [list [expr {$spine_left + 2.0}] $buffer_y] -orientation MY
+place_macro -macro_name [lindex $buffers 1] -location [list [expr {$spine_right - 2.0 - $buffer_width}] $buffer_y] -orientation R0
+
+# spine regions
+# each region is an exclusive fence, so the gateway, the dividers and the bus stations stay where the data flow puts them.
+# a flat name begins with its top-level instance, whatever separator follows, and a region takes that instance whole
+proc top_instance {inst} {
+  regexp -inline {^[^./]+} [$inst getName]
+}
+
+proc fence {name boxes members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set room 0.0
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set room [expr {$room + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.0f of %.0f um2" $name [llength $members] [cell_area $members] $room]
+}
+
+proc cells_under {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach prefix $prefixes {
+      if {[regexp -inline {^[^./]+} $name] eq $prefix} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# dividers, each in the strip beside its tile's clock pin
+set strip 10.0
+set divider_height 8.0
+set divider_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dspc_tile"} continue
+  set pin [$inst findITerm clk]
+  set driver [lindex [lmap term [[$pin getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+  set pin_y [microns [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
+  set y0 [expr {$pin_y - $divider_height / 2}]
+  set y1 [expr {$pin_y + $divider_height / 2}]
+  if {[$inst getOrient] eq "R0"} {
+    set box [list $spine_left $y0 [expr {$spine_left + $strip}] $y1]
+  } else {
+    set box [list [expr {$spine_right - $strip}] $y0 $spine_right $y1]
+  }
+  lappend divider_boxes $box
+  fence divider_[$inst getName] [list $box] [cells_under [top_instance $driver]]
+}
+
+# bus stations, southbound in the west half of the spine and northbound in the east half
+# the first station of each direction stands a quarter of the height from its entry edge and the second a quarter from its exit edge.
+proc register_at {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while 1 {
+    set next ""
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$inst getMaster] isSequential]} {
+        return $inst
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] != [$term isInputSignal] && [$other getNet] ne "NULL"} {
+          set next [$other getNet]
+        }
+      }
+    }
+    set net $next
+  }
+}
+
+set station_density 0.5
+set taken $divider_boxes
+foreach {direction entry exit half} {south pass_south_in pass_south_out west north pass_north_in pass_north_out east} {
+  foreach {port stage} [list $entry first $exit second] {
+    set members [cells_under [top_instance [register_at $port\[0\]]]]
+    set x0 [expr {$half eq "west" ? $spine_left + $strip : $spine_middle}]
+    set x1 [expr {$half eq "west" ? $spine_middle : $spine_right - $strip}]
+    set rise [expr {[cell_area $members] / $station_density / ($x1 - $x0)}]
+    set quarter [expr {($direction eq "south") == ($stage eq "first") ? 0.75 : 0.25}]
+    set y0 [expr {$quarter * $height - $rise / 2}]
+    set box [list $x0 $y0 $x1 [expr {$y0 + $rise}]]
+    lappend taken $box
+    fence station_${direction}_$stage [list $box] $members
+  }
+}
+
+# gateway, from the south ring of the spine upwards around the other regions, until it holds its cells at the density below
+# the ring at the south edge stays outside, so the port buffers of the stream and bus pins can sit at their pins.
+proc free_boxes {left right bottom top taken} {
+  set cuts [list $bottom $top]
+  foreach box $taken {
+    foreach y [list [lindex $box 1] [lindex $box 3]] {
+      if {$y > $bottom && $y < $top} {
+        lappend cuts $y
+      }
+    }
+  }
+  set cuts [lsort -real -unique $cuts]
+  set boxes {}
+  foreach y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
+    set spans [list [list $left $right]]
+    foreach box $taken {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 >= $y1 || $by1 <= $y0} continue
+      set rest {}
+      foreach span $spans {
+        lassign $span sx0 sx1
+        if {$bx1 <= $sx0 || $bx0 >= $sx1} {
+          lappend rest $span
+          continue
+        }
+        if {$bx0 > $sx0} {
+          lappend rest [list $sx0 $bx0]
+        }
+        if {$bx1 < $sx1} {
+          lappend rest [list $bx1 $sx1]
+        }
+      }
+      set spans $rest
+    }
+    foreach span $spans {
+      lappend boxes [list [lindex $span 0] $y0 [lindex $span 1] $y1]
+    }
+  }
+  return $boxes
+}
+
+proc box_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $area
+}
+
+set gateway_density 0.55
+set gateway_members [cells_under [lsort -unique [lmap name $buffers {regexp -inline {^[^./]+} $name}]]]
+set buffer_boxes [lmap name $buffers {
+  set box [[$block findInst $name] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
+}]
+set gateway_top [expr {$ring + 10.0}]
+while {[box_area [free_boxes $spine_left $spine_right $ring $gateway_top [concat $taken $buffer_boxes]]] * $gateway_density < [cell_area $gateway_members]} {
+  set gateway_top [expr {$gateway_top + 1.0}]
+}
+fence gateway [free_boxes $spine_left $spine_right $ring $gateway_top $taken] $gateway_members
+
+# taps
+# rows stop 2 um short of every macro, which leaves the 4 um channels between tile rows to wires alone.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
+
+source flow/cluster/power.tcl
+source flow/cluster/feed_points.tcl
+source flow/cluster/pins.tcl
+
+set out $::env(BUILD)
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,38 @@
+source flow/cluster/read.tcl
+read_db $::env(BUILD)/floorplan.odb
+read_sdc $::env(LEVEL_SDC)
+source flow/common/rc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# port buffers
+buffer_ports
+
+# global placement
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+
+# repair and legalisation
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set reports $::env(BUILD)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/place_hold.rpt
+report_worst_slack -max -digits 1 > $reports/place_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/place_slack.rpt
+report_tns -digits 1 >> $reports/place_slack.rpt
+foreach clock {clk_cluster clk_fabric} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -to [get_clocks $clock]] 0]
+  puts [format "worst setup slack to %s: %.1f ps" $clock [get_property $path slack]]
+}
+report_design_area > $reports/place_area.rpt
+
+set out $::env(BUILD)
+write_db $out/place.odb
+write_def $out/place.def

@@ -1,0 +1,33 @@
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cluster grid
+# the M8 and M9 straps repeat every 8 um for each rail, so a 16 um bump pad at any offset covers one or two whole straps of its own rail on each layer.
+define_pdn_grid -name cluster -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid cluster -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid cluster -layers {M1 M2}
+add_pdn_connect -grid cluster -layers {M2 M5}
+add_pdn_connect -grid cluster -layers {M5 M6}
+# wider cut pitches on V6 and V8 keep pdngen's via arrays clear of the via spacing rules
+add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid cluster -layers {M7 M8}
+add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, fed at their M5 straps
+define_pdn_grid -name tiles -macro -cells dspc_tile -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# stream buffers
+define_pdn_grid -name buffers -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid buffers -layers {M4 M5}
+
+pdngen
