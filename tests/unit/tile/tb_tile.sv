@@ -203,13 +203,16 @@ module tb_tile;
 
     assign stored = u_tile.g_network[network].u_rx.write_pointer - u_tile.g_network[network].u_rx.read_pointer;
 
+    // forwarded clocks leave an unknown state at power-up, so the check starts after the first reset
     always @(posedge u_tile.g_network[network].write_clk) begin
       #1;
-      if (int'(stored) > maximum_stored[network]) begin
-        maximum_stored[network] = int'(stored);
+      if (monitor_enable) begin
+        if (int'(stored) > maximum_stored[network]) begin
+          maximum_stored[network] = int'(stored);
+        end
+        check(int'(stored) <= 32, $sformatf("net%0d FIFO overflow, %0d words", network + 1, stored));
+        check(!u_tile.g_network[network].u_rx.write_hold, $sformatf("net%0d word while the write side is held", network + 1));
       end
-      check(int'(stored) <= 32, $sformatf("net%0d FIFO overflow, %0d words", network + 1, stored));
-      check(!u_tile.g_network[network].u_rx.write_hold, $sformatf("net%0d word while the write side is held", network + 1));
     end
   end
 
