@@ -27,7 +27,7 @@ $(UNIT_TILE_BUILD)/tile/tb_tile: $(UNIT_TILE_RTL) tests/unit/tile/link_neighbour
 unit-tile-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME --top-module dspc_tile $(UNIT_TILE_RTL) $(UNIT_TILE_MODELS)
 
-# Macros and the clock-gate cell are black boxes. The check fails on a latch or a multiply driven net.
+# macros and the clock-gate cell are black boxes, and the check fails on a latch or a multiply driven net
 unit-tile-synth:
 	mkdir -p $(UNIT_TILE_BUILD)/synth
 	yosys -q -l $(UNIT_TILE_BUILD)/synth/tile.log -p "read_verilog tests/unit/tile/macro_blackbox.v; \

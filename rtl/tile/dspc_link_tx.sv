@@ -17,7 +17,7 @@ module dspc_link_tx #(
 );
 
   // output register
-  // Each direction has its own copy so that it can be placed beside that side's pins.
+  // each direction has its own copy, placed beside the pins of its side
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < DIRECTIONS; direction++) begin
       if (rst) begin

@@ -27,8 +27,8 @@ module dspc_reset_ctrl #(
   assign request = ~request_n;
 
   // sequence
-  // Counts compare with >= and the spare state code closes, so that any
-  // power-up state reaches reset well within the 64 cycles of the power-up pulse.
+  // counts compare with >= and the spare state code closes, so that any
+  // power-up state reaches reset well within the 64 cycles of the power-up pulse
   logic [1:0]             state;
   logic [COUNT_WIDTH-1:0] count;
 

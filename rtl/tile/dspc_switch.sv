@@ -52,8 +52,8 @@ module dspc_switch (
   end
 
   // input select with quiet period
-  // The full registers follow the quiet flag one edge later, so the flag is
-  // held for one more cycle than the full period it must produce.
+  // the full registers follow the quiet flag one edge later, so the flag is
+  // held one cycle longer than the full period it must produce
   logic [1:0]             target_select;
   logic [QUIET_WIDTH-1:0] quiet_count;
 
@@ -86,8 +86,8 @@ module dspc_switch (
   assign write_data = rx_data[select];
   assign write_valid = rx_valid[select];
 
-  // The select only changes at the end of a quiet period, when every
-  // forwarded clock has stopped low, so the mux cannot cut a pulse.
+  // the select only changes at the end of a quiet period, when every
+  // forwarded clock has stopped low, so the mux cannot cut a pulse
   logic clock_north_south;
   logic clock_spine_outer;
 

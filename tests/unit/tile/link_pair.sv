@@ -258,7 +258,7 @@ module link_pair #(
     sending = 1'b1;
     wait_received(WORDS + 200);
 
-    // reset with the sender running: close, reset, hold-off
+    // close, reset and hold off with the sender running
     @(posedge receive_clk);
     #10;
     direction_enable = 1'b0;

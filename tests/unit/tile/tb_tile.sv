@@ -216,7 +216,7 @@ module tb_tile;
     end
   end
 
-  // gateway model: load handshake on the tile clock, image on the spine link of network 2
+  // gateway model, with the load handshake on the tile clock and the image on the spine link of network 2
   task automatic raise_load();
     @(negedge clk);
     load = 1'b1;
@@ -263,7 +263,7 @@ module tb_tile;
           $sformatf("outer net2 received %0d of %0d words", `NEIGHBOUR(1, OUTER).received.size(), count));
   endtask
 
-  // stream through the forwarding kernel: north net1 in, outer net2 out
+  // forwarding kernel from north net1 to outer net2
   logic [31:0] next_word = 32'h1000_0000;
 
   task automatic stream(input int count, input string label);
@@ -330,7 +330,7 @@ module tb_tile;
     repeat (20) @(negedge clk);
     check(u_tile.g_network[1].u_rx.occupancy == 3, "stale words not in the network 2 FIFO");
 
-    // first load: forwarding kernel, row 0 written high half first, an ignored pair
+    // first load with the forwarding kernel, row 0 high half first and an ignored pair
     cycles = 0;
     fork
       raise_load();
@@ -368,7 +368,7 @@ module tb_tile;
     repeat (20) @(negedge clk);
     stream(600, "neighbours at divide-by-1, tile at divide-by-4");
 
-    // full at F: the outer sink stops, the kernel stalls and net1 fills
+    // outer sink stopped until net1 is full
     `NEIGHBOUR(1, OUTER).pop_percent = 0;
     tile_period = 1250;
     side_period = 1250;
@@ -389,7 +389,7 @@ module tb_tile;
     next_word += 200;
     $display("tile: 200 words delivered after the stall, at most %0d stored in net1", maximum_stored[0]);
 
-    // second load, restarted after a partial image; three words wait in net1
+    // second load restarted after a partial image, three words waiting in net1
     raise_load();
     `NEIGHBOUR(0, NORTH).send_queue.push_back(32'h11);
     `NEIGHBOUR(0, NORTH).send_queue.push_back(32'h22);
