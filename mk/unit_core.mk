@@ -3,7 +3,7 @@ UNIT_CORE_RTL := rtl/dspc_pkg.sv rtl/lib/dspc_clock_gate.sv $(sort $(wildcard rt
 UNIT_CORE_BENCH := models/cells/ICGx1_ASAP7_75t_R.sv tests/unit/core/core_tb.sv
 UNIT_CORE_WIDTHS := 32 16
 
-.PHONY: unit-core unit-core-lint unit-core-synth
+.PHONY: unit-core unit-core-four-state unit-core-lint unit-core-synth
 
 unit-core: $(foreach width,$(UNIT_CORE_WIDTHS),$(UNIT_CORE_BUILD)/mul$(width)/core_tb) $(UNIT_CORE_BUILD)/cases/list.txt
 	python3 tests/unit/core/run.py --cases $(UNIT_CORE_BUILD)/cases $(foreach width,$(UNIT_CORE_WIDTHS),$(UNIT_CORE_BUILD)/mul$(width)/core_tb)
@@ -14,6 +14,14 @@ $(UNIT_CORE_BUILD)/cases/list.txt: tests/unit/core/cases.py tests/unit/core/rv32
 $(UNIT_CORE_BUILD)/mul%/core_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GMUL_WIDTH=$* \
 		--top-module core_tb -Mdir $(UNIT_CORE_BUILD)/mul$* -o core_tb $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
+
+# the same cases in four states, to find unknown controls after reset
+unit-core-four-state: $(UNIT_CORE_BUILD)/icarus/mul32.vvp $(UNIT_CORE_BUILD)/icarus/mul16.vvp $(UNIT_CORE_BUILD)/cases/list.txt
+	python3 tests/unit/core/run.py --cases $(UNIT_CORE_BUILD)/cases $(filter %.vvp,$^)
+
+$(UNIT_CORE_BUILD)/icarus/mul%.vvp: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
+	mkdir -p $(UNIT_CORE_BUILD)/icarus
+	iverilog -g2012 -Pcore_tb.MUL_WIDTH=$* -s core_tb -o $@ $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH) 2>&1 | { grep -v 'sorry: constant selects' || true; }
 
 unit-core-lint:
 	for width in $(UNIT_CORE_WIDTHS); do \

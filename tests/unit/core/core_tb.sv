@@ -7,6 +7,7 @@ module core_tb;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        started = 1'b0;
   logic        imem_enable;
   logic [7:0]  imem_row;
   logic [63:0] imem_data;
@@ -55,6 +56,7 @@ module core_tb;
   int          ready_percent = 100;
   int          stall_percent = 0;
   int          seed = 1;
+  int          reset_at = -1;
   logic [31:0] program_words [512];
   logic [31:0] data_words [512];
   logic [31:0] net1_words [64];
@@ -73,6 +75,7 @@ module core_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_at=%d", reset_at));
     $readmemh({directory, "/program.hex"}, program_words);
     $readmemh({directory, "/memory.hex"}, data_words);
     $readmemh({directory, "/net1.hex"}, net1_words);
@@ -130,7 +133,7 @@ module core_tb;
   assign net2_head = head_valid[1] ? net2_words[input_index[1]] : 32'hDEAD0002;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (!started) begin
       for (int port = 0; port < 2; port++) begin
         input_index[port] <= 0;
         head_valid[port] <= 1'b0;
@@ -155,7 +158,7 @@ module core_tb;
   int output_count [2];
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (!started) begin
       net_push_stall <= 2'b0;
       output_count[0] <= 0;
       output_count[1] <= 0;
@@ -183,12 +186,24 @@ module core_tb;
     end
   end
 
-  // activity after the halt
+  // activity after the halt or in reset, unknown controls (an X reduces to X)
   int quiet_violations = 0;
+  int reset_violations = 0;
+  int unknown_violations = 0;
 
   always @(posedge clk) begin
+    if (started && ((^{imem_enable, dmem_enable, net_pop, net_push, halted}) === 1'bx
+        || (imem_enable && (^imem_row) === 1'bx)
+        || (dmem_enable && (^{dmem_write, dmem_address}) === 1'bx)
+        || (dmem_enable && dmem_write && (^dmem_write_data) === 1'bx)
+        || (net_push != 2'b0 && (^net_push_data) === 1'bx))) begin
+      unknown_violations++;
+    end
     if (!rst && halted && (imem_enable || dmem_enable || net_pop != 2'b0 || net_push != 2'b0)) begin
       quiet_violations++;
+    end
+    if (started && rst && (imem_enable || dmem_enable || net_pop != 2'b0 || net_push != 2'b0 || halted)) begin
+      reset_violations++;
     end
   end
 
@@ -199,11 +214,18 @@ module core_tb;
     rst = 1'b1;
     repeat (5) @(posedge clk);
     #1 rst = 1'b0;
+    started = 1'b1;
 
+    // a reset in mid-program restarts it at address 0
     cycles = 0;
     while (!halted && cycles < TIMEOUT_CYCLES) begin
       @(posedge clk);
       cycles++;
+      if (cycles == reset_at) begin
+        #1 rst = 1'b1;
+        repeat (3) @(posedge clk);
+        #1 rst = 1'b0;
+      end
     end
     if (!halted) begin
       $display("ERROR: no halt after %0d cycles", cycles);
@@ -211,6 +233,14 @@ module core_tb;
     end
     repeat (QUIET_CYCLES) @(posedge clk);
 
+    if (unknown_violations != 0) begin
+      $display("ERROR: %0d cycles with an unknown control output", unknown_violations);
+      errors++;
+    end
+    if (reset_violations != 0) begin
+      $display("ERROR: %0d cycles of activity or halted in reset", reset_violations);
+      errors++;
+    end
     if (quiet_violations != 0) begin
       $display("ERROR: %0d cycles of fetch, memory or network activity after the halt", quiet_violations);
       errors++;

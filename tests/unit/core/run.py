@@ -5,6 +5,9 @@ import subprocess
 # ready and stall percentages with the seed for each pass over the cases
 PROFILES = [(100, 0, 1), (60, 30, 2), (25, 70, 3)]
 
+# cycles at which a reset restarts a case, all before its first store, push or pop
+RESETS = {"divide": 25, "upper_jump": 4, "halt_shadow": 6, "random_1": 40, "random_2": 41}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -19,11 +22,18 @@ def main():
     failed = []
     for binary in arguments.binaries:
         for name in names:
-            for ready, stall, seed in PROFILES:
-                command = [str(binary), f"+case={arguments.cases / name}", f"+ready={ready}", f"+stall={stall}",
+            runs = [(ready, stall, seed, None) for ready, stall, seed in PROFILES]
+            if name in RESETS:
+                runs.append((60, 30, 4, RESETS[name]))
+            for ready, stall, seed, reset_at in runs:
+                command = ["vvp", "-n", str(binary)] if binary.suffix == ".vvp" else [str(binary)]
+                command += [f"+case={arguments.cases / name}", f"+ready={ready}", f"+stall={stall}",
                            f"+seed={seed}"]
+                label = f"{binary.stem if binary.suffix else binary.parent.name} {name} ready={ready} stall={stall}"
+                if reset_at is not None:
+                    command.append(f"+reset_at={reset_at}")
+                    label += f" reset_at={reset_at}"
                 result = subprocess.run(command, capture_output=True, text=True, timeout=600)
-                label = f"{binary.parent.name} {name} ready={ready} stall={stall}"
                 if result.returncode == 0 and any(line.startswith("PASS") for line in result.stdout.splitlines()):
                     passed += 1
                 else:
