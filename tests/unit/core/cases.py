@@ -392,6 +392,17 @@ def network_case():
     return source, None
 
 
+def stream_case():
+    lines = ["add x30, x30, x0"] * 24 + ["sub x31, x31, x30"] * 16 + ["xor x30, x31, x31"] * 8
+    lines += ["li x1, 4", "loop: addi x30, x30, 1", "addi x1, x1, -1", "bne x1, x0, loop", "ecall"]
+    return "\n".join(lines), None
+
+
+def multiply_stream_case():
+    lines = ["mul x30, x30, x31", "mulhu x30, x30, x31"] * 16 + ["ecall"]
+    return "\n".join(lines), None
+
+
 def halt_case(halting_word, label):
     source = f"""
         li x1, 0x600
@@ -523,6 +534,8 @@ def build_cases():
         "multiply": multiply_case(),
         "divide": divide_case(),
         "network": network_case(),
+        "stream": stream_case(),
+        "multiply_stream": multiply_stream_case(),
         "halt_ecall": halt_case(0x00000073, "ecall"),
         "halt_ebreak": halt_case(0x00100073, "ebreak"),
         "halt_csr": halt_case(0x34029073, "csrrw"),

@@ -57,6 +57,7 @@ module core_tb;
   int          stall_percent = 0;
   int          seed = 1;
   int          reset_at = -1;
+  int          cycle_limit = 0;
   logic [31:0] program_words [512];
   logic [31:0] data_words [512];
   logic [31:0] net1_words [64];
@@ -76,6 +77,7 @@ module core_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
     $readmemh({directory, "/program.hex"}, program_words);
     $readmemh({directory, "/memory.hex"}, data_words);
     $readmemh({directory, "/net1.hex"}, net1_words);
@@ -229,6 +231,10 @@ module core_tb;
     end
     if (!halted) begin
       $display("ERROR: no halt after %0d cycles", cycles);
+      errors++;
+    end
+    if (cycle_limit > 0 && cycles > cycle_limit) begin
+      $display("ERROR: halted after %0d cycles, limit %0d", cycles, cycle_limit);
       errors++;
     end
     repeat (QUIET_CYCLES) @(posedge clk);
