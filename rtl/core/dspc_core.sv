@@ -64,8 +64,8 @@ module dspc_core #(
   logic        issue_halt;
   logic [10:2] fetch_pc;
 
-  // A held instruction is read again from the same row, because the
-  // memory output is only valid the cycle after a read.
+  // a held instruction is read again from its row, because the memory
+  // output is only valid in the cycle after a read
   always_comb begin
     if (redirect) begin
       fetch_pc = redirect_target;
@@ -173,8 +173,8 @@ module dspc_core #(
   assign decode_pop[0] = (decode_uses_rs1 && rs1 == 5'd30) || (decode_uses_rs2 && rs2 == 5'd30);
   assign decode_pop[1] = (decode_uses_rs1 && rs1 == 5'd31) || (decode_uses_rs2 && rs2 == 5'd31);
 
-  // Forwarding is chosen here for the stage each producer will be in
-  // when this instruction reaches execute.
+  // forwarding is chosen here for the stage that each producer will be in
+  // when this instruction reaches execute
   logic rs1_from_execute;
   logic rs1_from_memory;
   logic rs2_from_execute;
@@ -302,8 +302,8 @@ module dspc_core #(
       execute_push <= decode_push;
       execute_pop <= decode_pop;
     end else begin
-      // A waiting instruction keeps what it forwarded, since the
-      // producers move on without it.
+      // a waiting instruction keeps what it forwarded, as the producers
+      // move on without it
       if (execute_select_a[SOURCE_MEMORY] || execute_select_a[SOURCE_WRITEBACK]) begin
         execute_stored_a <= operand_a;
         execute_select_a <= SELECT_STORED;
@@ -483,8 +483,8 @@ module dspc_core #(
     end
   end
 
-  // A partial store writes in its first memory cycle only, even when
-  // writeback holds it there.
+  // a partial store writes in its first memory cycle only, even when
+  // writeback holds it there
   always_ff @(posedge clk) begin
     if (rst) begin
       memory_merge_pending <= 1'b0;
@@ -513,8 +513,8 @@ module dspc_core #(
   logic        reread;
   logic [31:0] merged;
 
-  // A load held by writeback reads its word again every cycle, so the
-  // data is valid whenever it moves on.
+  // a load held by writeback reads its word again every cycle, to have
+  // valid data in the cycle it moves on
   assign reread = freeze && memory_valid && memory_load;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_merge

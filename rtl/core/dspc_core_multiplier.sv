@@ -37,8 +37,8 @@ module dspc_core_multiplier #(
     return levels;
   endfunction
 
-  // Each row is sign-extended by inverting its top bit and adding one
-  // constant for the whole array, so rows stay 34 bits wide.
+  // rows are sign-extended by inverting their top bit and adding one
+  // constant for the whole array, which keeps them 34 bits wide
   function automatic logic [63:0] array_constant();
     logic [63:0] total = (64'd1 << SLICE) - (64'd1 << (32 + SLICE));
     for (int row = 0; row < SLICE; row++) begin
@@ -70,7 +70,7 @@ module dspc_core_multiplier #(
     assign rows[row] = 64'({~partial[32], partial[31:0]}) << row;
   end
 
-  // the slice's sign bit has negative weight
+  // the sign bit of the slice has negative weight
   logic [32:0] negative_partial;
   assign negative_partial = multiplier[SLICE] ? multiplicand : 33'b0;
   assign rows[SLICE] = 64'({negative_partial[32], ~negative_partial[31:0]}) << SLICE;
