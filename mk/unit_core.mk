@@ -8,7 +8,7 @@ UNIT_CORE_WIDTHS := 32 16
 unit-core: $(foreach width,$(UNIT_CORE_WIDTHS),$(UNIT_CORE_BUILD)/mul$(width)/core_tb) $(UNIT_CORE_BUILD)/cases/list.txt
 	python3 tests/unit/core/run.py --cases $(UNIT_CORE_BUILD)/cases $(foreach width,$(UNIT_CORE_WIDTHS),$(UNIT_CORE_BUILD)/mul$(width)/core_tb)
 
-$(UNIT_CORE_BUILD)/cases/list.txt: tests/unit/core/cases.py tests/unit/core/rv32.py
+$(UNIT_CORE_BUILD)/cases/list.txt: tests/unit/core/cases.py tests/unit/core/rv32.py model/rv32asm.py
 	python3 tests/unit/core/cases.py $(UNIT_CORE_BUILD)/cases
 
 $(UNIT_CORE_BUILD)/mul%/core_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)

@@ -1,8 +1,12 @@
 import argparse
 import pathlib
 import random
+import sys
 
 import rv32
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+from rv32asm import assemble  # noqa: E402
 
 EDGE_VALUES = [0, 1, 2, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFF, 0xFFFFFFFE, 0x12345678, 0xEDCBA987, 31, 32, 0x0000FFFF]
 
@@ -463,10 +467,10 @@ def wrap_case():
         auipc x30, 0
         ecall
     """
-    words = rv32.assemble(source)
+    words = assemble(source)
     words += [0] * (512 - len(words))
-    words[0x7F8 >> 2] = rv32.assemble("addi x6, x6, 1")[0]
-    words[0x7FC >> 2] = rv32.assemble("addi x7, x7, 5")[0]
+    words[0x7F8 >> 2] = assemble("addi x6, x6, 1")[0]
+    words[0x7FC >> 2] = assemble("addi x7, x7, 5")[0]
     return words, None
 
 
@@ -564,7 +568,7 @@ def write_words(path, words, minimum=1):
 def generate(output):
     failures = []
     for name, (program, expected) in build_cases().items():
-        words = program if isinstance(program, list) else rv32.assemble(program)
+        words = program if isinstance(program, list) else assemble(program)
         if len(words) > 512:
             raise ValueError(f"{name}: program has {len(words)} words")
         generator = random.Random(name)

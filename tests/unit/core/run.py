@@ -9,7 +9,7 @@ PROFILES = [(100, 0, 1), (60, 30, 2), (25, 70, 3)]
 # instruction a cycle, one bubble for each taken branch, a second cycle for each
 # multiply at width 16, and five cycles to fill and drain the pipeline.
 CYCLE_LIMITS = {
-    "stream": {32: 71, 16: 71},
+    "stream": {32: 70, 16: 70},
     "multiply_stream": {32: 38, 16: 70},
 }
 
