@@ -8,6 +8,8 @@ import rv32
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 from rv32asm import assemble  # noqa: E402
 
+INPUT_WORDS = 256
+
 EDGE_VALUES = [0, 1, 2, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFF, 0xFFFFFFFE, 0x12345678, 0xEDCBA987, 31, 32, 0x0000FFFF]
 
 
@@ -474,14 +476,14 @@ def wrap_case():
     return words, None
 
 
-def random_case(seed, length=340):
+def random_case(seed, length=340, network_share=1):
     generator = random.Random(seed)
     lines = ["li x1, 0x680"]
     for register in range(2, 30):
         lines.append(f"li x{register}, {generator.choice(EDGE_VALUES + [generator.getrandbits(32)])}")
     registers = [f"x{index}" for index in range(2, 30)]
-    sources = registers * 4 + ["x30", "x31", "x0"]
-    destinations = registers * 6 + ["x30", "x31", "x0"]
+    sources = registers * 4 + ["x30", "x31"] * network_share + ["x0"]
+    destinations = registers * 6 + ["x30", "x31"] * network_share + ["x0"]
     label = 0
     for _ in range(length):
         kind = generator.random()
@@ -552,6 +554,8 @@ def build_cases():
     }
     for seed in range(1, 9):
         cases[f"random_{seed}"] = random_case(seed)
+    for seed in range(11, 15):
+        cases[f"random_network_{seed}"] = random_case(seed, length=300, network_share=12)
     return cases
 
 
@@ -572,7 +576,7 @@ def generate(output):
         if len(words) > 512:
             raise ValueError(f"{name}: program has {len(words)} words")
         generator = random.Random(name)
-        inputs = [[generator.getrandbits(32) for _ in range(64)] for _ in range(2)]
+        inputs = [[generator.getrandbits(32) for _ in range(INPUT_WORDS)] for _ in range(2)]
         initial_memory = memory_image(name)
         model = rv32.Model(words, inputs, initial_memory)
         model.run()
