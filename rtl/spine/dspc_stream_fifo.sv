@@ -58,6 +58,18 @@ module dspc_stream_fifo (
 
   assign write_clear = write_rst | ~write_live | ~read_live_synced;
 
+  // a close stays in force until the other side is seen in reset, since a short reset
+  // pulse can end here long before the other side has started its own reset
+  logic write_closed;
+
+  always_ff @(posedge write_clk) begin
+    if (write_close) begin
+      write_closed <= 1'b1;
+    end else if (write_clear) begin
+      write_closed <= 1'b0;
+    end
+  end
+
   // write pointer
   logic [6:0] write_pointer;
   logic [6:0] write_gray;
@@ -77,7 +89,7 @@ module dspc_stream_fifo (
   );
 
   assign full = (write_pointer[6] != read_pointer_seen[6]) && (write_pointer[5:0] == read_pointer_seen[5:0]);
-  assign write_ready = !write_clear && !write_close && !full;
+  assign write_ready = !write_clear && !write_close && !write_closed && !full;
   assign write_enable = write_valid && write_ready;
 
   always_ff @(posedge write_clk) begin
@@ -134,6 +146,16 @@ module dspc_stream_fifo (
 
   assign read_clear = read_rst | ~read_live | ~write_live_synced;
 
+  logic read_closed;
+
+  always_ff @(posedge read_clk) begin
+    if (read_close) begin
+      read_closed <= 1'b1;
+    end else if (read_clear) begin
+      read_closed <= 1'b0;
+    end
+  end
+
   // read pointer
   // the regfile output is the stage behind the pointer. It holds its word while
   // read_enable is low, so the word stays presented until it is taken.
@@ -151,8 +173,8 @@ module dspc_stream_fifo (
   );
 
   assign stored = read_pointer != write_pointer_seen;
-  assign read_valid = presented && !read_close && !read_clear;
-  assign fetch = stored && !read_clear && !read_close && (!presented || read_ready);
+  assign read_valid = presented && !read_close && !read_closed && !read_clear;
+  assign fetch = stored && !read_clear && !read_close && !read_closed && (!presented || read_ready);
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
