@@ -199,8 +199,12 @@ Program counter and instruction memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The instruction memory holds 512 instructions at byte addresses 0x000 to
-0x7FC. Fetch uses PC bits 10:2, so the PC wraps at 2 KiB. Bits 1:0 of a jump or
-branch target are ignored (no misaligned-fetch exception).
+0x7FC. The PC is 11 bits wide and wraps from 0x7FC to 0x000. The link address
+of JAL and JALR and the result of AUIPC are formed from this 11-bit PC, with
+bits 31:11 at 0. Bits 1:0 of a jump or branch target are ignored (no
+misaligned-fetch exception), and so are its bits 31:11.
+
+Registers x1 to x29 are 0 when the core starts after a load.
 
 Data memory and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,6 +311,9 @@ any other       the data word that follows is discarded
 Each data word replaces exactly one instruction and leaves the other instruction
 of its memory row unchanged. Instructions that are not loaded keep their old
 value. A new ``LOAD`` for a tile whose load is in progress restarts it from step 1.
+Instructions written before the restart stay written, and switch settings
+written before it are discarded. The quiet period of the switch runs at every
+start of a load, whatever network 2's select was.
 
 Gateway
 -------
