@@ -371,6 +371,26 @@ module tb_spine;
     return 1'b1;
   endfunction
 
+  // a real tile shows the end of its load only in the gateway's status
+  task automatic load_real(input int tile, input logic [31:0] pairs [$]);
+    logic [31:0] state;
+    int          tries;
+    write_register(tile, REG_LOAD, 32'd0);
+    foreach (pairs[position]) begin
+      send_word(tile, pairs[position]);
+    end
+    send_word(tile, 32'hFFFF_FFFF);
+    state = 32'd3;
+    tries = 0;
+    while (state[1:0] != 2'b00 && tries < 50) begin
+      status(tile, STAT_STATE, state);
+      tries++;
+    end
+    if (state[1:0] != 2'b00) begin
+      $display("tile %0d did not finish its load", tile);
+    end
+  endtask
+
   task automatic load_tile(input int tile, input logic [31:0] pairs [$]);
     int finished;
     int limit;
@@ -416,6 +436,72 @@ module tb_spine;
     cycles(40);
     pass_check_on = 1'b1;
 
+`ifdef REAL_TILE
+    // real tiles: an echo program on network 2, loaded through the gateway
+    pairs = '{32'h0000_0000, 32'h000F_8FB3, 32'h0000_0001, 32'hFFDF_F06F, 32'h0001_0001, 32'h0000_0042};
+    ok = 1'b1;
+    for (int tile = 0; tile < 8; tile++) begin
+      load_real(tile, pairs);
+    end
+    for (int number = 0; number < 20; number++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        send_word(tile, 32'hE000_0000 | (tile << 16) | number);
+      end
+    end
+    drain_inbound();
+    cycles(400);
+    for (int tile = 0; tile < 8; tile++) begin
+      expected.delete();
+      for (int number = 0; number < 20; number++) begin
+        expected.push_back(32'hE000_0000 | (tile << 16) | number);
+      end
+      if (!tile_out_is(tile, expected)) begin
+        ok = 1'b0;
+        $display("tile %0d echoed %0d words", tile, tile_out_count[tile]);
+      end
+    end
+    report("real_tile_echo", ok);
+    clear_logs();
+
+    // a divided tile loads and echoes as well
+    ok = 1'b1;
+    write_register(3, REG_DIVIDE, 32'd2);
+    load_real(3, pairs);
+    status(3, STAT_STATE, value);
+    check(value == 32'h0000_0220, "value == 32'h0000_0220");
+    for (int number = 0; number < 30; number++) begin
+      send_word(3, 32'hD000_0000 | number);
+    end
+    drain_inbound();
+    cycles(600);
+    expected.delete();
+    for (int number = 0; number < 30; number++) begin
+      expected.push_back(32'hD000_0000 | number);
+    end
+    check(tile_out_is(3, expected), "tile_out_is(3, expected)");
+    check(glitches == 0, "glitches == 0");
+    report("real_tile_divided", ok);
+    clear_logs();
+
+    // a program that halts at once: words for the tile are dropped and counted
+    ok = 1'b1;
+    load_real(6, '{32'h0000_0000, 32'h0000_0073, 32'h0000_0001, 32'h0000_0073});
+    cycles(50);
+    status(6, STAT_STATE, value);
+    check(value[2] == 1'b1, "value[2] == 1'b1");
+    send_word(6, 32'h6000_0001);
+    send_word(6, 32'h6000_0002);
+    drain_inbound();
+    cycles(50);
+    status(6, STAT_DROPPED, value);
+    check(value == 32'd2, "value == 32'd2");
+    load_real(6, pairs);
+    send_word(6, 32'h6000_0003);
+    drain_inbound();
+    cycles(100);
+    check(tile_out_count[6] == 1 && tile_out[6][0] == 32'h6000_0003, "tile_out_count[6] == 1 && tile_out[6][0] == 32'h6000_0003");
+    report("real_tile_halted", ok);
+`else
     // cluster wiring, every link but the gateway's
     for (int tile = 0; tile < 8; tile++) begin
       for (int link = 0; link < 8; link++) begin
@@ -907,6 +993,8 @@ module tb_spine;
     end
     report("test_mode_undivided", ok);
     test_mode = 1'b0;
+
+`endif
 
     for (int id = 0; id < LINKS; id++) begin
       if (overflow[id] != 0) begin
