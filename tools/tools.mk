@@ -1,0 +1,14 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+THREADS ?= 4
+export THREADS
+
+# $(call synthesize,OUT): reads SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES, SYNTH_PARAMETERS and SYNTH_SDC
+synthesize = $(SYNTH_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# $(call layout,LOG,SCRIPT): one step of the layout, on OpenROAD's Tcl
+layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(1) 2>&1
+
