@@ -1,0 +1,48 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+include mk/flow.mk
+
+# tile
+tile_TOP := dspc_tile
+tile_DESIGN := designs/tile.json
+tile_SDC := constraints/tile_func.sdc
+tile_SHIFT_SDC := constraints/tile_shift.sdc
+tile_PARAMETERS :=
+tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/scan_swap.tcl
+tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
+tile_views_SCRIPTS := flow/tile/views.tcl $(tile_SHIFT_SDC)
+
+$(eval $(call level_synthesis,tile))
+$(eval $(call layout_stage,tile,floorplan,build/tile/synth.v))
+$(eval $(call layout_stage,tile,grid,build/tile/floorplan.odb))
+$(eval $(call layout_stage,tile,place,build/tile/grid.odb))
+$(eval $(call layout_stage,tile,views,build/tile/place.odb))
+
+build/tile/placed.png: build/tile/place.odb flow/common/picture.tcl
+	LAYOUT_DEF=build/tile/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -gui -exit flow/common/picture.tcl > build/tile/picture.log 2>&1
+
+.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-views tile-picture tile-early
+all: tile-views
+tile-synth: build/tile/synth.v
+tile-floorplan: build/tile/floorplan.odb
+tile-grid: build/tile/grid.odb
+tile-place: build/tile/place.odb
+tile-views: build/tile/views.odb
+tile-picture: build/tile/placed.png
+
+tile-early: build/tile/place.odb
+	signoff run signoff/tile.toml --early build/tile/place.def
+
+# continuous integration
+.PHONY: ci ci-signoff
+ci-signoff:
+	signoff run signoff/tile.toml --only lock,design,bench
+	signoff run signoff/cluster.toml --only lock,design,bench
+
+ci: ci-signoff tile-place tile-early
+
+-include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))

@@ -1,0 +1,63 @@
+{
+  "top": "dspc_tile",
+  "files": [
+    "rtl/dspc_pkg.sv",
+    "rtl/lib/dspc_clock_gate.sv",
+    "rtl/lib/dspc_clock_mux.sv",
+    "rtl/lib/dspc_sync.sv",
+    "rtl/lib/dspc_regfile_32x46.sv",
+    "rtl/lib/dspc_sram_256x32.sv",
+    "rtl/lib/dspc_sram_256x64.sv",
+    "rtl/core/dspc_core.sv",
+    "rtl/core/dspc_core_alu.sv",
+    "rtl/core/dspc_core_decoder.sv",
+    "rtl/core/dspc_core_divider.sv",
+    "rtl/core/dspc_core_multiplier.sv",
+    "rtl/core/dspc_core_regfile.sv",
+    "rtl/tile/dspc_data_memory.sv",
+    "rtl/tile/dspc_instruction_memory.sv",
+    "rtl/tile/dspc_link_rx.sv",
+    "rtl/tile/dspc_link_tx.sv",
+    "rtl/tile/dspc_loader.sv",
+    "rtl/tile/dspc_reset_ctrl.sv",
+    "rtl/tile/dspc_status.sv",
+    "rtl/tile/dspc_switch.sv",
+    "rtl/tile/dspc_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

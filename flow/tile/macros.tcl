@@ -1,0 +1,57 @@
+# macro origins sit on the M4 track grid (pins) and the site grid
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+
+set track_y 0.048
+set bank_channel 6.048
+
+# instruction memory: outer edge, north half, pins facing east
+set imem [macros_of fakeram_256x64]
+set imem_y [snap_down [expr {$core_top - 42.0}] $track_y]
+place_macro -macro_name $imem -location [list $core_left $imem_y] -orientation MY
+
+# data banks: outer edge, south half, pins facing each other across a channel
+lassign [macros_of fakeram7_256x32] bank_outer bank_inner
+set bank_y [snap_up $core_bottom $track_y]
+set channel_left [expr {$core_left + 8.36}]
+set channel_right [snap_up [expr {$channel_left + $bank_channel}] $site_width]
+place_macro -macro_name $bank_outer -location [list $core_left $bank_y] -orientation MY
+place_macro -macro_name $bank_inner -location [list $channel_right $bank_y] -orientation R0
+
+# the channel carries both banks' pins and holds no cells
+create_blockage -region [list $channel_left $bank_y $channel_right [expr {$bank_y + 42.0}]]
+
+# link FIFOs: spine edge, network 1 above the spine pins and network 2 below, pins facing west
+set middle [expr {$die_height / 2}]
+set fifo_x [snap_down [expr {$core_right - 6.08}] $site_width]
+foreach fifo [macros_of fakeregfile_32x46] {
+  if {[string match {g_network\[0\]*} [string map {\\ {}} $fifo]]} {
+    set fifo_y [snap [expr {$middle + 9.0}] $track_y]
+  } else {
+    set fifo_y [snap [expr {$middle - 9.0 - 16.8}] $track_y]
+  }
+  place_macro -macro_name $fifo -location [list $fifo_x $fifo_y] -orientation R0
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

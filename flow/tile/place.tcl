@@ -1,0 +1,34 @@
+source flow/common/kit.tcl
+source flow/common/libraries.tcl
+read_db $::env(BUILD)/grid.odb
+source flow/common/rc.tcl
+read_sdc $::env(LEVEL_SDC)
+
+# global placement
+global_placement -timing_driven -density 0.62
+
+source flow/tile/scan_stitch.tcl
+
+# electrical repair, then timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(BUILD)/place.odb
+write_def $::env(BUILD)/place.def
+write_verilog $::env(BUILD)/place.v
