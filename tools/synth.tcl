@@ -13,10 +13,20 @@ foreach file [kit_libraries SS] {
 foreach macro $macro_names {
   read_liberty $lib_dir/$macro.lib
 }
+if {[info exists ::env(SYNTH_LIBERTY)]} {
+  foreach file $::env(SYNTH_LIBERTY) {
+    read_liberty $file
+  }
+}
 read_lef $tech_lef
 read_lef {*}$cell_lefs
 foreach macro $macro_names {
   read_lef $lef_dir/$macro.lef
+}
+if {[info exists ::env(SYNTH_LEF)]} {
+  foreach file $::env(SYNTH_LEF) {
+    read_lef $file
+  }
 }
 set_dont_use $dont_use_cells
 
@@ -32,6 +42,11 @@ foreach folder $::env(SYNTH_INCLUDES) {
 }
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend options -parameter $parameter
+}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend options -blackbox $module
+  }
 }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 
