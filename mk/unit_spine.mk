@@ -28,8 +28,9 @@ unit-spine-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME --top-module dspc_cluster \
 		$(UNIT_SPINE_LIB) $(sort $(wildcard rtl/core/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(UNIT_SPINE_RTL) $(UNIT_SPINE_MODELS)
 
-# the tile, the macros and the clock-gate cell are black boxes, and the check fails on a latch or a multiply driven net
 UNIT_SPINE_BLACKBOXES := $(foreach module,dspc_tile fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 ICGx1_ASAP7_75t_R,--blackboxed-module $(module))
+
+# the tile, the macros and the clock-gate cell are black boxes, and the check fails on a latch or a multiply driven net
 
 unit-spine-synth:
 	mkdir -p $(UNIT_SPINE_BUILD)/synth
