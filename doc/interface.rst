@@ -356,7 +356,7 @@ Gateway registers
 address    name       scope     write
 =========  =========  ========  ===============================================================
 0x00       LOAD       tile n    start (or restart) a load of tile n; the word is ignored
-0x01       DIVIDE     tile n    bits 1:0: 0 divide by 1, 1 by 2, 2 by 4 (3 means 4)
+0x01       DIVIDE     tile n    bits 1:0: 0 divide by 1, 1 by 2, 2 by 4, 3 by 4
 0x02       TIMEOUT    all       bit 0: 1 enables the 4,096-cycle timeout, 0 disables it
 =========  =========  ========  ===============================================================
 
@@ -371,10 +371,10 @@ Status requests
 =========  ==================================================================
 address    reply word
 =========  ==================================================================
-0x00       bit 0 ``load``, bit 1 ``loading``, bit 2 ``halted``, bits 5:4 ratio applied by the divider, bits 9:8 ratio stored
+0x00       bit 0 ``load``, bit 1 ``loading``, bit 2 ``halted``, bits 5:4 ratio applied by the divider (0, 1 or 2), bits 9:8 ratio stored as written
 0x01       words for tile n dropped (halted tile or timeout), wraps at 2^32
 0x02       words sent to tile n, wraps at 2^32
-0x03       words received from tile n, wraps at 2^32
+0x03       words taken from tile n's receive FIFO towards ``m_axis``, wraps at 2^32
 0x04       bit 0 the TIMEOUT setting
 other      0
 =========  ==================================================================
@@ -391,9 +391,13 @@ is another word for the same tile, which waits at the head until the holding
 register is free. So words for one tile keep their order, and words for
 different tiles may overtake each other.
 
-A word for a tile whose ``halted`` is 1 is dropped at once and counted. With the
-timeout enabled, a word that has waited 4,096 ``clk_cluster`` cycles in a holding
-register is dropped and counted. With it disabled, a word waits as long as its
+A word for a tile whose ``halted`` is 1 and whose ``load`` is 0 is dropped at
+once and counted, and so is a word already waiting in the holding register when
+the tile halts. With the timeout enabled, a word that has waited 4,096
+``clk_cluster`` cycles in a holding register is dropped and counted, whether it
+waits for ``full`` or for the load handshake. A word discarded by a ``LOAD``
+write is not counted. A ``LOAD`` written while the tile's ``load`` is still 1
+discards the holding register and continues the handshake already under way. With it disabled, a word waits as long as its
 tile is running, and the inbound port applies backpressure once the inbound
 buffer is full.
 
