@@ -77,6 +77,11 @@ set_output_delay {*}$fabric -min 0 $stream_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_cluster_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_cluster_n rst_fabric_n}]
 
+# scan inputs
+# scan_en is held at 0 in func, so the scan inputs carry no data there and are only bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_pins u_tile_*/scan_in*]
+set_false_path -hold -from [get_ports scan_in*] -to [get_pins u_tile_*/scan_in*]
+
 # full wires at the cluster edge
 # full is asynchronous at both ends of a link. The bound covers the tile's own stretch as well as the port buffer, since it is this cluster's share of the flat bound.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports *_rx_full]

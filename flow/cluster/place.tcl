@@ -9,6 +9,22 @@ buffer_ports
 
 # global placement
 global_placement -timing_driven -density 0.6
+
+# port buffers at their pins
+# the placer leaves a port buffer anywhere along its net, which puts up to 100 um of unbuffered wire on the port side. Each one is moved to its pin, and repair then buffers the wire on the core side.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set terms [[$bterm getNet] getITerms]
+  if {[[$bterm getNet] getSigType] ne "SIGNAL" || [llength $terms] != 1} continue
+  set inst [[lindex $terms 0] getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$die yMin]), [$die yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
 estimate_parasitics -placement
 
 # repair and legalisation
