@@ -13,29 +13,45 @@ tile_SHIFT_SDC := constraints/tile_shift.sdc
 tile_PARAMETERS :=
 tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/scan_swap.tcl
 tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
-tile_views_SCRIPTS := flow/tile/views.tcl $(tile_SHIFT_SDC)
+tile_views_SCRIPTS := flow/tile/views.tcl
 
 $(eval $(call level_synthesis,tile))
 $(eval $(call layout_stage,tile,floorplan,build/tile/synth.v))
 $(eval $(call layout_stage,tile,grid,build/tile/floorplan.odb))
 $(eval $(call layout_stage,tile,place,build/tile/grid.odb))
-$(eval $(call layout_stage,tile,views,build/tile/place.odb))
+
+# views, one session a corner, the slow one last with the abstract
+build/tile/views.odb: build/tile/stamps/views
+	for corner in FF TT SS; do \
+	  CORNERS=$$corner LEVEL=tile LEVEL_TOP=$(tile_TOP) LEVEL_SDC=$(tile_SDC) BUILD=build/tile \
+	  $(call layout,build/tile/views_$$corner.log,flow/tile/views.tcl) || exit 1; \
+	done
+
+$(eval $(call content_stamp,build/tile/stamps/views,build/tile/place.odb $(tile_SDC) $(COMMON_SCRIPTS) $(tile_views_SCRIPTS),))
 
 build/tile/placed.png: build/tile/place.odb flow/common/picture.tcl
 	LAYOUT_DEF=build/tile/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -gui -exit flow/common/picture.tcl > build/tile/picture.log 2>&1
 
-.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-views tile-picture tile-early
+build/tile/placed_small.png: build/tile/place.odb flow/common/picture.tcl
+	LAYOUT_DEF=build/tile/place.def PICTURE=$@ PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -gui -exit flow/common/picture.tcl > build/tile/picture_small.log 2>&1
+
+.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-views tile-picture tile-early tile-targets
 all: tile-views
 tile-synth: build/tile/synth.v
 tile-floorplan: build/tile/floorplan.odb
 tile-grid: build/tile/grid.odb
 tile-place: build/tile/place.odb
 tile-views: build/tile/views.odb
-tile-picture: build/tile/placed.png
+tile-picture: build/tile/placed.png build/tile/placed_small.png
 
 tile-early: build/tile/place.odb
 	signoff run signoff/tile.toml --early build/tile/place.def
+
+tile-targets: build/tile/place.odb
+	python3 scripts/check_floorplan.py --level tile --def build/tile/place.def \
+	  --floorplan-def build/tile/floorplan.def --netlist build/tile/place.v --flow flow/tile
 
 # continuous integration
 .PHONY: ci ci-signoff
@@ -43,6 +59,6 @@ ci-signoff:
 	signoff run signoff/tile.toml --only lock,design,bench
 	signoff run signoff/cluster.toml --only lock,design,bench
 
-ci: ci-signoff tile-place tile-early
+ci: ci-signoff tile-place tile-early tile-targets
 
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))

@@ -7,10 +7,10 @@ read_verilog $::env(BUILD)/synth.v
 link_design $::env(LEVEL_TOP)
 
 # outline
-# 1112 sites by 386 rows, core inset by 18 sites and 4 rows
+# 1036 sites by 386 rows, core inset by 18 sites and 4 rows
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {1112 * $site_width}]
+set die_width [expr {1036 * $site_width}]
 set die_height [expr {386 * $row_height}]
 set core_left [expr {18 * $site_width}]
 set core_bottom [expr {4 * $row_height}]

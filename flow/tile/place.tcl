@@ -3,6 +3,7 @@ source flow/common/libraries.tcl
 read_db $::env(BUILD)/grid.odb
 source flow/common/rc.tcl
 read_sdc $::env(LEVEL_SDC)
+set_routing_layers -signal M2-M5 -clock M2-M5
 
 # global placement
 global_placement -timing_driven -density 0.62
