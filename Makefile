@@ -37,7 +37,7 @@ build/tile/placed_small.png: build/tile/place.odb flow/common/picture.tcl
 	LAYOUT_DEF=build/tile/place.def PICTURE=$@ PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -gui -exit flow/common/picture.tcl > build/tile/picture_small.log 2>&1
 
-.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-views tile-picture tile-early tile-targets
+.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-views tile-picture tile-early tile-targets tile-prove
 all: tile-views
 tile-synth: build/tile/synth.v
 tile-floorplan: build/tile/floorplan.odb
@@ -49,6 +49,12 @@ tile-picture: build/tile/placed.png build/tile/placed_small.png
 tile-early: build/tile/place.odb
 	signoff run signoff/tile.toml --early build/tile/place.def
 
+tile_CLOCKS := clk $(foreach side,north south spine outer,$(foreach network,1 2,$(side)_net$(network)_rx_clk))
+
+tile-prove: build/tile/place.odb
+	mkdir -p build/tile/prove
+	$(call prove,build/tile/prove,$(tile_TOP),build/tile/place.v,build/tile/stages,$(tile_CLOCKS),$(tile_RTL))
+
 tile-targets: build/tile/place.odb
 	python3 scripts/check_floorplan.py --level tile --def build/tile/place.def \
 	  --floorplan-def build/tile/floorplan.def --netlist build/tile/place.v --flow flow/tile
@@ -59,6 +65,6 @@ ci-signoff:
 	signoff run signoff/tile.toml --only lock,design,bench
 	signoff run signoff/cluster.toml --only lock,design,bench
 
-ci: ci-signoff tile-place tile-early tile-targets
+ci: ci-signoff tile-place tile-early tile-targets tile-prove
 
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
