@@ -1,9 +1,7 @@
 #!/bin/bash
-# tools/prove.sh FOLDER TOP NETLIST STAGES CLOCKS RTL...
-# Proves a layout netlist equal to the RTL with scan held off. FOLDER must not lie behind a symbolic
-# link, and the inputs go one folder below it, because the checker refuses both otherwise.
 set -euo pipefail
 
+# the checker refuses a path through a symbolic link and inputs in its own folder
 folder=$(realpath "$1")
 top=$2
 netlist=$3
