@@ -60,11 +60,17 @@ tile-targets: build/tile/place.odb
 	  --floorplan-def build/tile/floorplan.def --netlist build/tile/place.v --flow flow/tile
 
 # continuous integration
-.PHONY: ci ci-signoff
-ci-signoff:
+.PHONY: ci tile-function cluster-function
+tile-function:
 	signoff run signoff/tile.toml --only lock,design,bench
+
+cluster-function:
 	signoff run signoff/cluster.toml --only lock,design,bench
 
-ci: ci-signoff tile-place tile-early tile-targets tile-prove
+CI_TARGETS := tile-function cluster-function tile-place tile-early tile-targets tile-prove cluster-early
+
+# every check runs, and any failure fails the run
+ci:
+	@status=0; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
