@@ -8,12 +8,6 @@ module dspc_reset_ctrl #(
   output logic rst
 );
 
-  localparam int COUNT_WIDTH = $clog2(CLOSE_CYCLES + 1);
-
-  localparam logic [1:0] STATE_RUN = 2'd0;
-  localparam logic [1:0] STATE_CLOSE = 2'd1;
-  localparam logic [1:0] STATE_RESET = 2'd2;
-
   // request synchronizer
   logic request_n;
   logic request;
@@ -26,53 +20,40 @@ module dspc_reset_ctrl #(
 
   assign request = ~request_n;
 
-  // sequence
-  // counts compare with >= and the spare state code closes, so that any
-  // power-up state reaches reset well within the 64 cycles of the power-up pulse
-  logic [1:0]             state;
-  logic [COUNT_WIDTH-1:0] count;
+  // The sequence is built from delay lines rather than a counter, so that a
+  // netlist started from unknown state reaches known values while the request
+  // is held: every register below is loaded from the request alone.
+  logic                            hold;
+  logic [CLOSE_CYCLES-1:0]         close_line;
+  logic [MINIMUM_RESET_CYCLES-1:0] reset_line;
+  logic                            release_ready;
 
+  assign release_ready = reset_line[MINIMUM_RESET_CYCLES-1] & ~request;
+
+  // request held until its reset has run
   always_ff @(posedge clk) begin
-    case (state)
-      STATE_RUN: begin
-        if (request) begin
-          state <= STATE_CLOSE;
-        end
-        count <= '0;
-        rst <= 1'b0;
-      end
-
-      STATE_CLOSE: begin
-        if (count >= COUNT_WIDTH'(CLOSE_CYCLES - 1)) begin
-          state <= STATE_RESET;
-          count <= '0;
-          rst <= 1'b1;
-        end else begin
-          count <= count + 1'b1;
-          rst <= 1'b0;
-        end
-      end
-
-      STATE_RESET: begin
-        if (!request && count >= COUNT_WIDTH'(MINIMUM_RESET_CYCLES - 1)) begin
-          state <= STATE_RUN;
-          rst <= 1'b0;
-        end else begin
-          rst <= 1'b1;
-        end
-        if (count < COUNT_WIDTH'(MINIMUM_RESET_CYCLES - 1)) begin
-          count <= count + 1'b1;
-        end
-      end
-
-      default: begin
-        state <= STATE_CLOSE;
-        count <= '0;
-        rst <= 1'b0;
-      end
-    endcase
+    hold <= request | (hold & ~release_ready);
   end
 
-  assign closing = request | (state != STATE_RUN);
+  // closing time before reset
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      close_line <= {close_line[CLOSE_CYCLES-2:0], 1'b1};
+    end else begin
+      close_line <= '0;
+    end
+  end
+
+  // shortest reset
+  always_ff @(posedge clk) begin
+    if (close_line[CLOSE_CYCLES-1]) begin
+      reset_line <= {reset_line[MINIMUM_RESET_CYCLES-2:0], 1'b1};
+    end else begin
+      reset_line <= '0;
+    end
+  end
+
+  assign closing = request | hold;
+  assign rst = close_line[CLOSE_CYCLES-1];
 
 endmodule
