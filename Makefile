@@ -9,7 +9,6 @@ include mk/flow.mk
 tile_TOP := dspc_tile
 tile_DESIGN := designs/tile.json
 tile_SDC := constraints/tile_func.sdc
-tile_SHIFT_SDC := constraints/tile_shift.sdc
 tile_PARAMETERS :=
 tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/scan_swap.tcl
 tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
