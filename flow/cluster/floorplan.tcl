@@ -48,41 +48,9 @@ place_macro -macro_name [lindex $buffers 1] -location [list [expr {$spine_right 
 
 # spine regions
 # each region is an exclusive fence, so the gateway, the dividers and the bus stations stay where the data flow puts them.
-# a flat name begins with its top-level instance, whatever separator follows, and a region takes that instance whole
+# a flat name begins with its top-level instance, whatever separator follows
 proc top_instance {inst} {
   regexp -inline {^[^./]+} [$inst getName]
-}
-
-proc fence {name boxes members} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  set room 0.0
-  foreach box $boxes {
-    lassign [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set room [expr {$room + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "region %s: %d cells, %.0f of %.0f um2" $name [llength $members] [cell_area $members] $room]
-}
-
-proc cells_under {prefixes} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    foreach prefix $prefixes {
-      if {[regexp -inline {^[^./]+} $name] eq $prefix} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
 }
 
 proc cell_area {insts} {
@@ -94,28 +62,15 @@ proc cell_area {insts} {
   return $area
 }
 
-# dividers, each in the strip beside its tile's clock pin
-set strip 10.0
-set divider_height 8.0
-set divider_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "dspc_tile"} continue
-  set pin [$inst findITerm clk]
-  set driver [lindex [lmap term [[$pin getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-  set pin_y [microns [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
-  set y0 [expr {$pin_y - $divider_height / 2}]
-  set y1 [expr {$pin_y + $divider_height / 2}]
-  if {[$inst getOrient] eq "R0"} {
-    set box [list $spine_left $y0 [expr {$spine_left + $strip}] $y1]
-  } else {
-    set box [list [expr {$spine_right - $strip}] $y0 $spine_right $y1]
+proc box_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
   }
-  lappend divider_boxes $box
-  fence divider_[$inst getName] [list $box] [cells_under [top_instance $driver]]
+  return $area
 }
 
-# bus stations, southbound in the west half of the spine and northbound in the east half
-# the first station of each direction stands a quarter of the height from its entry edge and the second a quarter from its exit edge.
 proc register_at {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   while 1 {
@@ -135,20 +90,110 @@ proc register_at {port} {
   }
 }
 
-set station_density 0.5
-set taken $divider_boxes
-foreach {direction entry exit half} {south pass_south_in pass_south_out west north pass_north_in pass_north_out east} {
-  foreach {port stage} [list $entry first $exit second] {
-    set members [cells_under [top_instance [register_at $port\[0\]]]]
-    set x0 [expr {$half eq "west" ? $spine_left + $strip : $spine_middle}]
-    set x1 [expr {$half eq "west" ? $spine_middle : $spine_right - $strip}]
-    set rise [expr {[cell_area $members] / $station_density / ($x1 - $x0)}]
-    set quarter [expr {($direction eq "south") == ($stage eq "first") ? 0.75 : 0.25}]
-    set y0 [expr {$quarter * $height - $rise / 2}]
-    set box [list $x0 $y0 $x1 [expr {$y0 + $rise}]]
-    lappend taken $box
-    fence station_${direction}_$stage [list $box] $members
+# region seeds: the divider behind each tile's clock pin, the station behind each end of the bus, the gateway around the buffers
+set seeds {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dspc_tile"} continue
+  set pin [$inst findITerm clk]
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set seeds divider_[$inst getName] [top_instance [$term getInst]]
+    }
   }
+}
+foreach {name port} {station_south_first pass_south_in station_south_second pass_south_out station_north_first pass_north_in station_north_second pass_north_out} {
+  dict set seeds $name [top_instance [register_at $port\[0\]]]
+}
+dict set seeds gateway [regexp -inline {^[^./]+} [lindex $buffers 0]]
+
+# members, the named cells of each seed and then the unnamed cells that connect to one region alone
+# synthesis names registers by their module but not all of the logic between them, so that logic follows its registers here. Nets of more than 32 pins (clocks, resets, enables) are passed over.
+set owner {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set prefix [top_instance $inst]
+  set name [lindex [dict keys [dict filter $seeds value $prefix]] 0]
+  if {$name ne ""} {
+    dict set owner $inst $name
+  } elseif {[string index $prefix 0] eq "_"} {
+    lappend unnamed $inst
+  }
+}
+set adopted 1
+while {$adopted} {
+  set adopted 0
+  set rest {}
+  foreach inst $unnamed {
+    set near {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+      foreach other [$net getITerms] {
+        if {[dict exists $owner [$other getInst]]} {
+          dict set near [dict get $owner [$other getInst]] 1
+        }
+      }
+    }
+    if {[dict size $near] == 1} {
+      dict set owner $inst [dict keys $near]
+      incr adopted
+    } else {
+      lappend rest $inst
+    }
+  }
+  set unnamed $rest
+}
+set members {}
+dict for {inst name} $owner {
+  dict lappend members $name $inst
+}
+
+proc fence {name boxes members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.0f of %.0f um2" $name [llength $members] [cell_area $members] [box_area $boxes]]
+}
+
+# dividers, each in the strip beside its tile's clock pin
+set strip 10.0
+set divider_height 8.0
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dspc_tile"} continue
+  set pin [[$inst findITerm clk] getBBox]
+  set pin_y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set y0 [expr {$pin_y - $divider_height / 2}]
+  set y1 [expr {$pin_y + $divider_height / 2}]
+  if {[$inst getOrient] eq "R0"} {
+    set box [list $spine_left $y0 [expr {$spine_left + $strip}] $y1]
+  } else {
+    set box [list [expr {$spine_right - $strip}] $y0 $spine_right $y1]
+  }
+  lappend taken $box
+  fence divider_[$inst getName] [list $box] [dict get $members divider_[$inst getName]]
+}
+
+# bus stations, southbound in the west half of the spine and northbound in the east half
+# the first station of each direction stands a quarter of the height from its entry edge and the second a quarter from its exit edge.
+set station_density 0.5
+foreach {name half quarter} {station_south_first west 0.75 station_south_second west 0.25 station_north_first east 0.25 station_north_second east 0.75} {
+  set x0 [expr {$half eq "west" ? $spine_left + $strip : $spine_middle}]
+  set x1 [expr {$half eq "west" ? $spine_middle : $spine_right - $strip}]
+  set rise [expr {[cell_area [dict get $members $name]] / $station_density / ($x1 - $x0)}]
+  set y0 [expr {$quarter * $height - $rise / 2}]
+  set box [list $x0 $y0 $x1 [expr {$y0 + $rise}]]
+  lappend taken $box
+  fence $name [list $box] [dict get $members $name]
 }
 
 # gateway, from the south ring of the spine upwards around the other regions, until it holds its cells at the density below
@@ -192,26 +237,18 @@ proc free_boxes {left right bottom top taken} {
   return $boxes
 }
 
-proc box_area {boxes} {
-  set area 0.0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
-  }
-  return $area
-}
-
 set gateway_density 0.55
-set gateway_members [cells_under [lsort -unique [lmap name $buffers {regexp -inline {^[^./]+} $name}]]]
+set gateway_area [cell_area [dict get $members gateway]]
 set buffer_boxes [lmap name $buffers {
   set box [[$block findInst $name] getBBox]
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
 }]
 set gateway_top [expr {$ring + 10.0}]
-while {[box_area [free_boxes $spine_left $spine_right $ring $gateway_top [concat $taken $buffer_boxes]]] * $gateway_density < [cell_area $gateway_members]} {
+while {[box_area [free_boxes $spine_left $spine_right $ring $gateway_top [concat $taken $buffer_boxes]]] * $gateway_density < $gateway_area} {
   set gateway_top [expr {$gateway_top + 1.0}]
 }
-fence gateway [free_boxes $spine_left $spine_right $ring $gateway_top $taken] $gateway_members
+fence gateway [free_boxes $spine_left $spine_right $ring $gateway_top $taken] [dict get $members gateway]
+puts [format "gateway up to %.1f um, %d cells left to the placer" $gateway_top [llength $unnamed]]
 
 # taps
 # rows stop 2 um short of every macro, which leaves the 4 um channels between tile rows to wires alone.
