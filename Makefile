@@ -73,3 +73,4 @@ ci:
 	@status=0; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
