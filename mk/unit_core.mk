@@ -1,6 +1,6 @@
 UNIT_CORE_BUILD := build/unit_core
 UNIT_CORE_RTL := rtl/dspc_pkg.sv rtl/lib/dspc_clock_gate.sv $(sort $(wildcard rtl/core/*.sv))
-UNIT_CORE_BENCH := models/cells/ICGx1_ASAP7_75t_R.sv tests/unit/core/core_tb.sv
+UNIT_CORE_BENCH := $(sort $(wildcard models/cells/*.sv)) tests/unit/core/core_tb.sv
 UNIT_CORE_WIDTHS := 32 16
 
 .PHONY: unit-core unit-core-four-state unit-core-lint unit-core-synth
@@ -26,13 +26,13 @@ $(UNIT_CORE_BUILD)/icarus/mul%.vvp: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 unit-core-lint:
 	for width in $(UNIT_CORE_WIDTHS); do \
 		verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -GMUL_WIDTH=$$width \
-			--top-module dspc_core $(UNIT_CORE_RTL) models/cells/ICGx1_ASAP7_75t_R.sv || exit 1; \
+			--top-module dspc_core $(UNIT_CORE_RTL) $(sort $(wildcard models/cells/*.sv)) || exit 1; \
 	done
 
 unit-core-synth:
 	mkdir -p $(UNIT_CORE_BUILD)/synth
 	for width in $(UNIT_CORE_WIDTHS); do \
-		yosys -m slang -q -l $(UNIT_CORE_BUILD)/synth/mul$$width.log -p "read_verilog tests/unit/core/icg_blackbox.v; \
+		yosys -q -l $(UNIT_CORE_BUILD)/synth/mul$$width.log -p "read_verilog tests/unit/core/icg_blackbox.v; \
 			read_slang -Irtl $(UNIT_CORE_RTL) --top dspc_core -G MUL_WIDTH=$$width; \
 			synth -top dspc_core; check -assert" -p 'select -assert-none t:$$_DLATCH*; stat' || exit 1; \
 		awk '/cells$$/ {count = $$1} END {print "mul'$$width' cells", count}' $(UNIT_CORE_BUILD)/synth/mul$$width.log; \

@@ -2,7 +2,7 @@ UNIT_SPINE_BUILD := build/unit_spine
 UNIT_SPINE_LIB := rtl/dspc_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 UNIT_SPINE_LINK := rtl/tile/dspc_link_rx.sv rtl/tile/dspc_link_tx.sv rtl/tile/dspc_reset_ctrl.sv
 UNIT_SPINE_RTL := $(sort $(wildcard rtl/spine/*.sv))
-UNIT_SPINE_MODELS := $(sort $(wildcard models/*.sv)) models/cells/ICGx1_ASAP7_75t_R.sv
+UNIT_SPINE_MODELS := $(sort $(wildcard models/*.sv)) $(sort $(wildcard models/cells/*.sv))
 UNIT_SPINE_BENCH := tests/unit/spine/spine_bench_pkg.sv tests/unit/spine/link_model.sv
 UNIT_SPINE_VERILATOR := verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
 UNIT_SPINE_PASSED := grep -q '^[1-9][0-9]* passed, 0 failed$$'
@@ -28,7 +28,7 @@ unit-spine-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME --top-module dspc_cluster \
 		$(UNIT_SPINE_LIB) $(sort $(wildcard rtl/core/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(UNIT_SPINE_RTL) $(UNIT_SPINE_MODELS)
 
-UNIT_SPINE_BLACKBOXES := $(foreach module,dspc_tile fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 ICGx1_ASAP7_75t_R,--blackboxed-module $(module))
+UNIT_SPINE_BLACKBOXES := $(foreach module,dspc_tile fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x2_ASAP7_75t_R,--blackboxed-module $(module))
 
 # the tile, the macros and the clock-gate cell are black boxes, and the check fails on a latch or a multiply driven net
 

@@ -1,7 +1,7 @@
 UNIT_TILE_BUILD := build/unit_tile
 UNIT_TILE_LIB := rtl/dspc_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 UNIT_TILE_RTL := $(UNIT_TILE_LIB) $(sort $(wildcard rtl/core/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
-UNIT_TILE_MODELS := $(sort $(wildcard models/*.sv)) models/cells/ICGx1_ASAP7_75t_R.sv
+UNIT_TILE_MODELS := $(sort $(wildcard models/*.sv)) $(sort $(wildcard models/cells/*.sv))
 UNIT_TILE_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 UNIT_TILE_RESET_SEEDS := 1 2 3 4 5 6 7 8
 
