@@ -3,7 +3,7 @@ FOUR_STATE_BENCH := tests/four_state/dspc_reset_x_tb.sv
 FOUR_STATE_SEEDS ?= 1 2 3 4
 
 # a netlist run sets the netlist, the cell models and the macro models here, with -nospecify
-FOUR_STATE_FILES ?= $(call json_list,design.json,files) $(sort $(wildcard models/*.sv)) models/cells/ICGx1_ASAP7_75t_R.sv
+FOUR_STATE_FILES ?= $(call json_list,design.json,files) $(sort $(wildcard models/*.sv)) $(sort $(wildcard models/cells/*.sv))
 FOUR_STATE_OPTIONS ?=
 
 .PHONY: four-state
