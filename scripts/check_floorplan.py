@@ -158,10 +158,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed layout")
     parser.add_argument("--floorplan-def", help="layout at the floorplan, for the start utilization")
     parser.add_argument("--netlist", help="stitched netlist, for the scan chains")
+    parser.add_argument("--top", default=None, help="top module of the netlist")
     parser.add_argument("--flow", required=True, help="folder of the level's layout scripts")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
     targets = TARGETS[arguments.level]
+    arguments.top = arguments.top or {"tile": "dspc_tile", "cluster": "dspc_cluster"}[arguments.level]
     failures = []
 
     def check(condition, message):
@@ -262,12 +264,13 @@ def main():
 
     # scan chains
     scan_flops = [c for c in components if c[1].startswith("SDFH")]
-    plain_flops = [c for c in components if re.match(r"DFFH|DFFL", c[1])]
+    plain_flops = [c for c in components if re.match(r"(DFF|ASYNC_DFF)", c[1])]
     check(len(scan_flops) <= targets["chains"] * targets["chain_max"],
           f"{len(scan_flops)} scan flops fit {targets['chains']} chains of {targets['chain_max']}")
     if arguments.netlist:
         tracer = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_chains.py")
-        result = subprocess.run([sys.executable, tracer, arguments.netlist, "--chains", str(targets["chains"]),
+        result = subprocess.run([sys.executable, tracer, arguments.netlist, "--top", arguments.top,
+                                 "--chains", str(targets["chains"]),
                                  "--max-length", str(targets["chain_max"])], capture_output=True, text=True)
         print(result.stdout.rstrip())
         check(result.returncode == 0, f"scan chains traced in {arguments.netlist}")
