@@ -12,6 +12,9 @@ synthesize = $(SYNTH_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl > $(
 # $(call layout,LOG,SCRIPT): one step of the layout, on OpenROAD's Tcl
 layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(1) 2>&1
 
+# $(call constraint_warnings,LOG): fails on a constraint that matched nothing or did nothing
+constraint_warnings = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+
 
 # $(call prove,FOLDER,TOP,NETLIST,STAGES,CLOCKS,RTL): the netlist against the RTL, scan held off
 prove = tools/prove.sh $(1) $(2) $(3) $(4) "$(5)" $(6)
