@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 include mk/flow.mk

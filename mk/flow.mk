@@ -39,6 +39,7 @@ $(1)_$(2)_SCRIPTS ?= flow/$(1)/$(2).tcl
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
 	LEVEL=$(1) LEVEL_TOP=$$($(1)_TOP) LEVEL_SDC=$$($(1)_SDC) BUILD=build/$(1) \
 	$$(call layout,build/$(1)/$(2).log,flow/$(1)/$(2).tcl)
+	$$(call constraint_warnings,build/$(1)/$(2).log)
 
 $$(eval $$(call content_stamp,build/$(1)/stamps/$(2),$(3) $$($(1)_SDC) $$(COMMON_SCRIPTS) $$($(1)_$(2)_SCRIPTS),))
 endef

@@ -18,7 +18,14 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# stage gate
+source flow/common/checks.tcl
+global_connect
+check_supplies
 check_placement -verbose
+check_macros {R0 MY}
+check_unconstrained_endpoints $::env(BUILD)/reports/unconstrained.txt
 
 estimate_parasitics -placement
 report_design_area
