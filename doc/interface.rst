@@ -193,7 +193,8 @@ DIV, DIVU, REM, REMU              RISC-V results, including division by zero and
 
 A halted core stops fetching and raises ``halted``. Every instruction before the
 halting one completes. ``halted`` stays 1 until the next load begins or the
-tile is reset.
+tile is reset. While ``halted`` is 1, the tile takes every word that reaches
+either input FIFO and drops it, so its senders never stall behind it.
 
 Program counter and instruction memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,11 +431,14 @@ No port accepts a transfer while the logic behind it is in reset. When
 and then enters reset:
 
 * within 3 ``clk_fabric`` cycles, ``s_axis_tready`` is 0;
-* within 3 of its own cycles, every ``rx_full`` of every tile and of the gateway is 1;
+* within 3 ``clk_cluster`` cycles, every ``rx_full`` of the gateway is 1, and within
+  3 ``clk_cluster`` cycles plus 3 of its own cycles, every ``rx_full`` of every tile is 1;
 * 20 of its own cycles later, the domain's logic enters reset. Words already sent by
   a neighbor reach the FIFO in that time.
 
-A short pulse is stretched to complete this sequence. Beats accepted and words
+A short pulse is stretched to complete this sequence. The tiles take the reset
+request from the gateway's cluster side, which holds it for at least 24
+``clk_cluster`` cycles, so a tile at divide-by-4 never misses a short pulse. Beats accepted and words
 received before the reset are then dropped as stated below.
 
 What a reset of one domain does

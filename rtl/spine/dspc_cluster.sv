@@ -249,6 +249,7 @@ module dspc_cluster (
 
   // gateway
   logic             cluster_rst;
+  logic             tile_rst_n;
   logic [7:0]       load;
   logic [7:0]       loading;
   logic [7:0]       halted;
@@ -270,6 +271,7 @@ module dspc_cluster (
     .rst_fabric_n(rst_fabric_n),
     .test_mode(test_mode),
     .cluster_rst(cluster_rst),
+    .tile_rst_n(tile_rst_n),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -509,7 +511,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_w0 (
     .clk(tile_clk[0]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[0]),
     .loading(loading[0]),
     .halted(halted[0]),
@@ -585,7 +587,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_w1 (
     .clk(tile_clk[1]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[1]),
     .loading(loading[1]),
     .halted(halted[1]),
@@ -661,7 +663,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_w2 (
     .clk(tile_clk[2]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[2]),
     .loading(loading[2]),
     .halted(halted[2]),
@@ -737,7 +739,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_w3 (
     .clk(tile_clk[3]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[3]),
     .loading(loading[3]),
     .halted(halted[3]),
@@ -813,7 +815,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_e0 (
     .clk(tile_clk[4]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[4]),
     .loading(loading[4]),
     .halted(halted[4]),
@@ -889,7 +891,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_e1 (
     .clk(tile_clk[5]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[5]),
     .loading(loading[5]),
     .halted(halted[5]),
@@ -965,7 +967,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_e2 (
     .clk(tile_clk[6]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[6]),
     .loading(loading[6]),
     .halted(halted[6]),
@@ -1041,7 +1043,7 @@ module dspc_cluster (
 
   dspc_tile u_tile_e3 (
     .clk(tile_clk[7]),
-    .rst_n(rst_cluster_n),
+    .rst_n(tile_rst_n),
     .load(load[7]),
     .loading(loading[7]),
     .halted(halted[7]),

@@ -5,6 +5,7 @@ module dspc_gateway (
   input  logic             rst_fabric_n,
   input  logic             test_mode,
   output logic             cluster_rst,
+  output logic             tile_rst_n,
 
   input  logic [63:0]      s_axis_tdata,
   input  logic             s_axis_tvalid,
@@ -40,6 +41,12 @@ module dspc_gateway (
     .closing(cluster_closing),
     .rst(cluster_rst)
   );
+
+  // The tiles take the request as the cluster side holds it, at least 24 root
+  // cycles long, so that a tile at divide-by-4 cannot miss a short pulse.
+  always_ff @(posedge clk_cluster) begin
+    tile_rst_n <= ~cluster_closing;
+  end
 
   // fabric side reset
   // the raw cluster reset is synchronized here as well, so that the fabric side

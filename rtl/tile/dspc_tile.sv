@@ -176,8 +176,10 @@ module dspc_tile (
   logic [3:0]  full_sync [2];
   logic [5:0]  occupancy [2];
 
-  assign net_pop[0] = core_pop[0];
-  assign net_pop[1] = core_hold ? loader_pop : core_pop[1];
+  // A halted tile keeps taking and dropping its input words, so that its senders
+  // never stall behind it and the gateway's register writes stay reachable.
+  assign net_pop[0] = core_pop[0] | (halted & net_ready[0]);
+  assign net_pop[1] = core_hold ? loader_pop : core_pop[1] | (halted & net_ready[1]);
 
   for (genvar network = 0; network < 2; network++) begin : g_network
     logic [3:0]  direction_enable;
