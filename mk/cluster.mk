@@ -18,7 +18,7 @@ build/cluster/synth.v: build/cluster/stamps/synth
 	@mkdir -p build/cluster
 	SYNTH_TOP=$(cluster_TOP) SYNTH_FILES="$(cluster_RTL)" SYNTH_INCLUDES="$(cluster_INC)" SYNTH_PARAMETERS= \
 	SYNTH_SDC=$(cluster_SDC) SYNTH_OUT=build/cluster SYNTH_BLACKBOXES=dspc_tile \
-	SYNTH_LIBERTY=$(TILE_LIB) SYNTH_LEF=$(TILE_LEF) SYNTH_KEEP_HIERARCHY=1 \
+	SYNTH_LIBERTY=$(TILE_LIB) SYNTH_LEF=$(TILE_LEF) \
 	$(call synthesize,build/cluster)
 
 $(eval $(call content_stamp,build/cluster/stamps/synth,$(cluster_RTL) $(cluster_DESIGN) $(cluster_SDC) $(TILE_LIB) $(TILE_LEF) tools/synth.tcl flow/common/kit.tcl,))
@@ -35,11 +35,19 @@ build/cluster/placed.png: build/cluster/place.odb flow/cluster/picture.tcl
 	LAYOUT_DEF=build/cluster/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -gui -exit flow/cluster/picture.tcl > build/cluster/picture.log 2>&1
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-picture cluster-early
+# at a coarse resolution the viewer leaves the cells out, so the small picture is scaled from the large one
+build/cluster/placed_small.png: build/cluster/placed.png
+	convert $< -resize 365x731 -strip $@
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-picture cluster-early cluster-targets
 cluster-synth: build/cluster/synth.v
 cluster-floorplan: build/cluster/floorplan.odb
 cluster-place: build/cluster/place.odb
-cluster-picture: build/cluster/placed.png
+cluster-picture: build/cluster/placed.png build/cluster/placed_small.png
 
 cluster-early: build/cluster/place.odb
 	signoff run signoff/cluster.toml --early build/cluster/place.def
+
+cluster-targets: build/cluster/place.odb
+	python3 scripts/check_floorplan.py --level cluster --def build/cluster/place.def \
+	  --floorplan-def build/cluster/floorplan.def --flow flow/cluster

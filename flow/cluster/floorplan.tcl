@@ -16,11 +16,12 @@ set tile_height [microns [$tile getHeight]]
 set site_width 0.054
 set row_height 0.270
 
+# the outline keeps the plan's 1:2, so a tile narrower than planned widens the spine beyond its least 52 um
 set ring 5.0
 set channel 4.0
-set spine 52.0
-set width [expr {ceil((2 * ($ring + $tile_width) + $spine) / $site_width) * $site_width}]
+set least_spine 52.0
 set height [expr {ceil((2 * $ring + 4 * $tile_height + 3 * $channel) / $row_height) * $row_height}]
+set width [expr {ceil(max(2 * ($ring + $tile_width) + $least_spine, $height / 2) / $site_width) * $site_width}]
 puts "cluster outline [format %.3f $width] x [format %.3f $height] um, tile $tile_width x $tile_height um"
 
 initialize_floorplan -site $site_name -die_area "0 0 $width $height" -core_area "0 0 $width $height"
