@@ -45,5 +45,6 @@ foreach {rail origin} $bump_origin {
 }
 
 set file [open $::env(BUILD)/feed_points.toml w]
+puts $file {[power]}
 puts $file [join $lines \n]
 close $file
