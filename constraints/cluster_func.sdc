@@ -90,7 +90,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports *_tx_full] -to [get_pi
 set_false_path -hold -from [get_ports *_tx_full]
 
 # full wires inside the cluster
-# the full wires between tiles and from the tiles to the gateway cross 52 um to 330 um of spine, and are asynchronous like those at the edge.
+# the full wires between tiles, across the spine and up it to the gateway are asynchronous like those at the edge.
 set_max_delay 1000 -ignore_clock_latency -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
 set_false_path -hold -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
 set_max_delay 1000 -ignore_clock_latency -through [get_pins u_tile_*/spine_net2_rx_full]
