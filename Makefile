@@ -19,6 +19,33 @@ $(eval $(call level_synthesis,tile))
 $(eval $(call layout_stage,tile,floorplan,build/tile/synth.v))
 $(eval $(call layout_stage,tile,grid,build/tile/floorplan.odb))
 $(eval $(call layout_stage,tile,place,build/tile/grid.odb))
+$(eval $(call layout_stage,tile,cts,build/tile/place.odb))
+$(eval $(call layout_stage,tile,route,build/tile/cts.odb))
+
+# timing repair from the clock tree on sees the slow and the fast corner
+build/tile/cts.odb build/tile/route.odb: export CORNERS := SS FF
+
+# final layout, netlist and parasitics
+tile_FINAL := route
+build/tile/final.def: build/tile/$(tile_FINAL).odb
+	cp build/tile/$(tile_FINAL).def $@
+
+build/tile/final.v: build/tile/$(tile_FINAL).odb
+	cp build/tile/$(tile_FINAL).v $@
+
+build/tile/final.spef: build/tile/$(tile_FINAL).odb
+	cp build/tile/$(tile_FINAL).spef $@
+
+# GDS, the kit's cell layouts merged in; the memories have no layout and stay empty
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+tile_MACROS := $(call json_list,$(tile_DESIGN),macros)
+
+build/tile/final.gds: build/tile/final.def flow/common/gds.py
+	python3 flow/common/gds.py --def $< --top $(tile_TOP) --technology $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEFS) $(foreach macro,$(tile_MACROS),$(KIT_DIR)/lef/$(macro).lef),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS),--gds $(gds)) --allow-empty 'fake*' --out $@ > build/tile/gds.log 2>&1
 
 # views, one session a corner, the slow one last with the abstract
 build/tile/views.odb: build/tile/stamps/views
@@ -27,7 +54,7 @@ build/tile/views.odb: build/tile/stamps/views
 	  $(call layout,build/tile/views_$$corner.log,flow/tile/views.tcl) || exit 1; \
 	done
 
-$(eval $(call content_stamp,build/tile/stamps/views,build/tile/place.odb $(tile_SDC) $(COMMON_SCRIPTS) $(tile_views_SCRIPTS),))
+$(eval $(call content_stamp,build/tile/stamps/views,build/tile/route.odb $(tile_SDC) $(COMMON_SCRIPTS) $(tile_views_SCRIPTS),))
 
 build/tile/placed.png: build/tile/place.odb flow/common/picture.tcl
 	LAYOUT_DEF=build/tile/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -37,14 +64,38 @@ build/tile/placed_small.png: build/tile/place.odb flow/common/picture.tcl
 	LAYOUT_DEF=build/tile/place.def PICTURE=$@ PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -gui -exit flow/common/picture.tcl > build/tile/picture_small.log 2>&1
 
-.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-views tile-picture tile-early tile-targets tile-prove
-all: tile-views
+doc/images/tile_routed.png: build/tile/final.def flow/common/picture.tcl
+	LAYOUT_DEF=build/tile/final.def PICTURE=$@ PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -gui -exit flow/common/picture.tcl > build/tile/picture_routed.log 2>&1
+
+# hand-off views
+tile_HANDOFF := $(addprefix build/tile/handoff/$(tile_TOP),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+
+build/tile/handoff/$(tile_TOP).gds: build/tile/final.gds
+build/tile/handoff/$(tile_TOP).v: build/tile/final.v
+build/tile/handoff/$(tile_TOP).spef: build/tile/final.spef
+build/tile/handoff/$(tile_TOP)_func.sdc: constraints/tile_func.sdc
+build/tile/handoff/$(tile_TOP)_shift.sdc: constraints/tile_shift.sdc
+$(filter %.gds %.v %.spef %.sdc,$(tile_HANDOFF)):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(filter %.lef %.lib,$(tile_HANDOFF)): build/tile/views.odb
+	@mkdir -p $(@D)
+	cp build/tile/views/$(@F) $@
+
+.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-cts tile-route tile-final tile-views tile-handoff tile-picture tile-early tile-targets tile-prove
+all: tile-handoff
 tile-synth: build/tile/synth.v
 tile-floorplan: build/tile/floorplan.odb
 tile-grid: build/tile/grid.odb
 tile-place: build/tile/place.odb
+tile-cts: build/tile/cts.odb
+tile-route: build/tile/route.odb
 tile-views: build/tile/views.odb
-tile-picture: build/tile/placed.png build/tile/placed_small.png
+tile-final: build/tile/final.def build/tile/final.v build/tile/final.gds
+tile-handoff: $(tile_HANDOFF)
+tile-picture: build/tile/placed.png build/tile/placed_small.png doc/images/tile_routed.png
 
 tile-early: build/tile/place.odb
 	signoff run signoff/tile.toml --early build/tile/place.def

@@ -1,6 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/libraries.tcl
-read_db $::env(BUILD)/place.odb
+read_db $::env(BUILD)/route.odb
 source flow/common/rc.tcl
 set corner [lindex $corners 0]
 set views $::env(BUILD)/views
@@ -18,9 +18,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $views/views_func.sdc
-
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD)/route.spef
 write_timing_model -corner $corner -library_name dspc_tile_$corner $views/dspc_tile_$corner.lib
 
 # the abstract blocks every layer that the tile uses

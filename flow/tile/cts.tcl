@@ -1,0 +1,137 @@
+source flow/common/kit.tcl
+source flow/common/libraries.tcl
+read_db $::env(BUILD)/place.odb
+source flow/common/rc.tcl
+read_sdc $::env(LEVEL_SDC)
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# clock wires are estimated on M5, which has about a third of the platform's default resistance
+set_wire_rc -clock -layer M5
+
+# memory clock pins off the tree
+# The tree builder would put the memories on a macro tree of their own, clocked well before the
+# registers. They are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set memory_pins {}
+foreach pin [$clock_net getITerms] {
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    lappend memory_pins $pin
+  }
+}
+foreach pin $memory_pins {
+  $pin disconnect
+}
+puts "memory clock pins off the tree: [llength $memory_pins]"
+
+clock_tree_synthesis -max_skew 25 -apply_ndr none
+
+# memory clock pins on the register tree
+# Each pin joins the net of the nearest register whose clock comes from clk through buffers alone.
+proc clock_source {net} {
+  set inversions 0
+  while {1} {
+    foreach port [$net getBTerms] {
+      if {$inversions % 2 == 0} {
+        return [$port getName]
+      }
+      return ""
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+set leaves {}
+set registers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || $net eq $clock_net} {
+    continue
+  }
+  if {![dict exists $leaves $net]} {
+    dict set leaves $net [expr {[clock_source $net] eq "clk"}]
+  }
+  if {[dict get $leaves $net]} {
+    lappend registers [list [$inst getLocation] $net]
+  }
+}
+foreach pin $memory_pins {
+  set box [[$pin getInst] getBBox]
+  lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+  foreach mterm_box [[$pin getMTerm] getMPins] {
+    set shape [lindex [$mterm_box getGeometry] 0]
+    set x [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+    break
+  }
+  set best ""
+  foreach register $registers {
+    lassign $register location net
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  $pin connect $nearest
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$nearest getName]"
+}
+
+# constraints again, with the port budgets at the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# repair at the slow and fast corners
+# A hold margin of 6 ps is kept because hold inside the tile reads 4 to 6 ps worse in flat timing.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -format slack_only
+  report_checks -corner $corner -path_delay min -format slack_only
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(BUILD)/cts.odb
+write_def $::env(BUILD)/cts.def

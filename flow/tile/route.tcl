@@ -1,0 +1,80 @@
+source flow/common/kit.tcl
+source flow/common/libraries.tcl
+read_db $::env(BUILD)/cts.odb
+source flow/common/rc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# M1 carries the rails, signals and clocks take M2 to M5
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_wire_rc -clock -layer M5
+
+# global route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# antennas
+# The kit has no antenna rules and no diode cell, so the check is expected to find nothing.
+check_antennas -report_file $reports/antenna_global.rpt
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+  -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# fill
+# Only plain fillers go in after routing, because decap cells can break spacing to the wires. Each
+# threshold flavour needs fillers of its own implant.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD)/route.odb
+write_def $::env(BUILD)/route.def
+write_verilog $::env(BUILD)/route.v
+
+# timing on extracted wires, one corner after the other
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/route.spef
+}
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -format slack_only
+  report_checks -corner $corner -path_delay min -format slack_only
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
