@@ -25,7 +25,7 @@ $(eval $(call content_stamp,build/cluster/stamps/synth,$(cluster_RTL) $(cluster_
 
 # floorplan with grid and pins, then placement
 cluster_floorplan_SCRIPTS := flow/cluster/floorplan.tcl flow/cluster/read.tcl flow/cluster/power.tcl flow/cluster/feed_points.tcl flow/cluster/pins.tcl
-cluster_place_SCRIPTS := flow/cluster/place.tcl flow/cluster/read.tcl
+cluster_place_SCRIPTS := flow/cluster/place.tcl flow/cluster/read.tcl flow/common/checks.tcl
 
 $(eval $(call layout_stage,cluster,floorplan,build/cluster/synth.v $(TILE_LEF) $(TILE_LIB)))
 $(eval $(call layout_stage,cluster,place,build/cluster/floorplan.odb $(TILE_LEF) $(TILE_LIB)))

@@ -5,6 +5,7 @@ source flow/common/rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # port buffers
+file mkdir $::env(BUILD)/reports
 buffer_ports
 
 # global placement
@@ -28,16 +29,49 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 
 # repair and legalisation
+# repair buffers join no region, and legalisation would push those that land inside a fence out of it, some by 100 um. Each one joins the region that it stands in before every legalisation.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend fences $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach {group box} $fences {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined new cells joined their regions"
+}
+
 repair_design
+join_regions
 detailed_placement
 repair_timing -setup
+join_regions
 detailed_placement
+
+# stage gate
+source flow/common/checks.tcl
+global_connect
+check_supplies
 check_placement -verbose
+check_macros {R0 MY}
+check_unconstrained_endpoints $::env(BUILD)/reports/unconstrained.txt
 estimate_parasitics -placement
 
 # reports
 set reports $::env(BUILD)/reports
-file mkdir $reports
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/place_hold.rpt
 report_worst_slack -max -digits 1 > $reports/place_slack.rpt
