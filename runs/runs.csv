@@ -3,3 +3,7 @@ tile_synthesis_1,4f84d58,synthesis,0,0,,,,3200.0,11359
 tile_place_1,aece947,placement,48.7,0,-2.7,,,3518,12203
 tile_place_2,a419133,placement,41.7,0,-3.5,,,3520,12243
 tile_place_3,310b6a1,placement,48.4,0,-3.9,,,3512,12106
+tile_place_4,0f1b213,placement,57.6,0,-542.7,,,3530,12169
+tile_cts_1,6b35044,clock tree,2.9,0,-317.0,,,3782,15044
+tile_route_1,6b35044,routing,10.7,0,-253.4,0,0,3813,15562
+tile_signoff_1,6b35044,sign-off,26.1,0,-71.9,0,0,3785,15562
