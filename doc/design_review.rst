@@ -1,0 +1,155 @@
+Ottawa-DSPC design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked
+concrete cases through it. Rows R1 to R12 are the faults found then, and rows R13 to R17 are
+cases found later against the fixed plan. Each row gives the failing case, the fix made in the
+plan or the reason for none, and the run that covers it. A bench run marked "to be run" has no
+recorded result yet. The link model results are those of ``make model``, listed in
+*Ottawa-DSPC plan* (Model check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The push stall let a sender run on while ``full`` was high. With ``full`` seen and the
+       output register loaded at edge c, the register empties at c+1, the stall clears and the
+       next word loads. One word every two cycles goes into a FIFO that has raised ``full``
+       until unread entries are overwritten.
+     - high
+     - Writeback stalls while the synchronized ``full`` of any enabled direction is 1. The
+       output register always empties at the next edge, and F counts its word.
+     - bench run +test=backpressure (to be run). Link model, fast and slow sender cases pass.
+   * - R2
+     - Load entry and exit raced the words on the link. ``load`` cleared two cycles before the
+       last data word passed the pointer synchronizer, so the last instruction was lost and the
+       running core popped it as stream data. On entry, stream words left in the FIFO were
+       paired as address and data, and a fabric reset between an address and its data word
+       shifted every later pair.
+     - high
+     - The gateway holds a tile's words until the tile answers ``loading``. The tile waits for
+       words in flight, discards its network-2 FIFO and resets the loader to expect an address.
+       A reserved end address closes the load in order with the image.
+     - bench runs +test=load and +test=dividers at divide-by-1 and divide-by-4 (to be run)
+   * - R3
+     - One halted or misconfigured tile blocked the whole inbound path. With w2 halted, w1 and
+       w0 stall and link 0 shows ``full``. The next word for tile 0 then blocks every beat
+       behind it, including the status request and the LOAD write that would recover it. A
+       switch word that turns network 2 away from the spine does the same.
+     - high
+     - A one-word holding register per link lets other beats pass. Words for a halted tile
+       are dropped and counted. A load forces network 2 to the spine, and switch settings take
+       effect only when the load ends.
+     - bench run +test=halt (to be run)
+   * - R4
+     - A reset of the cluster domain alone withdrew ``m_axis_tvalid`` without a handshake, and
+       ``s_axis_tready`` stayed high for 2 to 3 fabric cycles into a FIFO about to be cleared.
+     - high
+     - The outbound port's last register is on the fabric side, and only ``rst_fabric_n``
+       clears it. ``s_axis_tready`` falls within 3 fabric cycles of ``rst_cluster_n``, and
+       beats accepted in those cycles are dropped.
+     - bench runs +test=reset_cluster and +test=reset_fabric (to be run)
+   * - R5
+     - In shift mode the reset synchronizers are chain flops. Shift data reaching their last
+       stage cleared the write-side pointer flops through their asynchronous reset and
+       corrupted a flush pattern.
+     - high
+     - The write side's asynchronous reset is held inactive in test mode.
+     - scan shift simulation through every chain with a 0011 flush pattern (to be run)
+   * - R6
+     - F = 16 assumed that ``full`` reached the sender within one sender cycle. The max-delay
+       ceilings allow 2.25 ns inside one cluster and 4.5 ns across a cluster edge, so 18 to 20
+       words arrive into 16 free entries. The gateway's F = 7 had the same fault (8 words). The
+       write side's asynchronous release was also unsafe against a divide-by-4 sender still
+       sending.
+     - high
+     - One flat bound of 2.5 ns covers the ``full`` wire and the forwarded clock. F is 18 in
+       the tile and 9 in the gateway. The write side stays in reset with ``full`` high for 16
+       receiver cycles after the receiver's reset ends.
+     - Link model, fast and slow sender cases pass with one word spare, and the ratio-change
+       case fails at F = 18. Bench runs +test=links and +test=reset_cluster
+       with a divide-by-4 neighbor (to be run). Flat timing script.
+   * - R7
+     - The kit's single-port SRAMs have no write mask. A byte store overwrote the other three
+       bytes, and a loader write of one instruction overwrote its row partner.
+     - high
+     - Byte and halfword stores read, merge and write, stalling the next memory access one
+       cycle. The loader writes whole instruction rows.
+     - bench runs +test=isa (every lane of both banks) and +test=load (an odd number of
+       instructions) (to be run)
+   * - R8
+     - With case analysis for divide-by-1, the divider's clock gates pass no edge in the timer.
+       Every tile clock and forwarded clock would go untimed, and hold at the gateway links
+       and cross-spine hops would first show at sign-off.
+     - medium
+     - No case analysis on the divider. Its enables are live registers, so timing sees the
+       root clock's full rate.
+     - First cluster placement's timing report, with the tile and forwarded clocks timed.
+       Early sign-off of the cluster.
+   * - R9
+     - 500 ps in and 500 ps out on cluster links over-commits a link between two abutted
+       clusters. The sender may use 710 ps after its clock at the pin while the receiver
+       assumes 500 ps, a miss of 210 ps at SS while both clusters pass.
+     - medium
+     - Transmitted data must lie within 500 ps of its forwarded clock at the pin (output delay
+       750 ps). Inputs keep 500 ps.
+     - Cluster sign-off timing. The abutted link's sum in the integration notes.
+   * - R10
+     - Twenty scan ports left four chains for about 6,400 spine flops, over the limit of 1,500
+       flops a chain.
+     - medium
+     - 24 scan ports, with two chains a tile and eight in the spine.
+     - Scan target script in CI. Scan shift simulation (to be run).
+   * - R11
+     - The claimed margin with the 32x16 multiplier was false for a kernel with a multiply a
+       word. 510 multiplies and a jump take 1,023 cycles, which is 498.5 words per thousand.
+     - medium
+     - The sustained kernel uses one ALU instruction a word and no multiply. A stream with a
+       multiply a word meets the rate only with ``MUL_WIDTH`` = 32.
+     - bench runs +test=workload (figure against 500) and +test=multiply (to be run)
+   * - R12
+     - The locked cell count, twice the estimate, differs from sign-off's reading of it as the
+       planned size, which sign-off allows 1.5 times.
+     - medium
+     - None. The locked figure is a ceiling at twice each level's estimate, because synthesis
+       settings alone move a count by half. The planned sizes stay in the plan and are reported
+       against the measured counts.
+     - First synthesis count in the runs table.
+   * - R13
+     - The switch changed the FIFO write-clock mux while a forwarded clock was still running.
+       The runt pulse corrupted the Gray write pointer.
+     - high
+     - Before any select change, the FIFO shows ``full`` on every direction for 20 tile cycles.
+     - bench run +test=switch_quiet (to be run). Link model, slow sender case passes, and 17
+       cycles is the least that passes.
+   * - R14
+     - The 4,096-cycle timeout dropped stream words while the fabric applied legal AXI
+       backpressure.
+     - high
+     - The TIMEOUT register enables the timeout and is off after reset. Words for a halted
+       tile are still dropped at once.
+     - bench runs +test=backpressure and +test=halt (to be run)
+   * - R15
+     - A word waiting in the gateway's holding register before a load became the loader's
+       first address word.
+     - high
+     - A LOAD write discards the word in that tile's holding register.
+     - bench run +test=load (to be run)
+   * - R16
+     - A fabric reset during a load left the loader out of step, with no way to restart it.
+     - high
+     - Every LOAD write restarts the load. The gateway waits for ``loading`` to fall and rise
+       before it releases the tile's words.
+     - bench run +test=load, with a fabric reset in mid-image and a reload (to be run)
+   * - R17
+     - The stream and link ports accepted words after the cluster logic had entered reset.
+     - high
+     - Closing sequence. ``s_axis_tready`` falls within 3 fabric cycles and every ``rx_full``
+       is high within 3 cycles, and the logic enters reset 20 cycles later.
+     - bench run +test=reset_cluster (to be run). Link model, the closing passes at 14 cycles.
