@@ -35,8 +35,14 @@ for {set row 0} {$row < 4} {incr row} {
   place_macro -macro_name u_tile_w$row -location [list $ring $y] -orientation R0
   place_macro -macro_name u_tile_e$row -location [list $east_x $y] -orientation MY
 }
-set spine_left [expr {$ring + $tile_width}]
-set spine_right [expr {$width - $ring - $tile_width}]
+
+# the spine lies between the tiles as placed, which place_macro has put on track
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
+}
+set spine_left [lindex [box_of u_tile_w0] 2]
+set spine_right [lindex [box_of u_tile_e0] 0]
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
 
 # stream buffers
@@ -240,10 +246,7 @@ proc free_boxes {left right bottom top taken} {
 
 set gateway_density 0.55
 set gateway_area [cell_area [dict get $members gateway]]
-set buffer_boxes [lmap name $buffers {
-  set box [[$block findInst $name] getBBox]
-  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
-}]
+set buffer_boxes [lmap name $buffers {box_of $name}]
 set gateway_top [expr {$ring + 10.0}]
 while {[box_area [free_boxes $spine_left $spine_right $ring $gateway_top [concat $taken $buffer_boxes]]] * $gateway_density < $gateway_area} {
   set gateway_top [expr {$gateway_top + 1.0}]

@@ -1,14 +1,13 @@
 # links on the west and east edges, each beside its tile row
 for {set row 0} {$row < 4} {incr row} {
-  set bottom [expr {$ring + $row * ($tile_height + $channel)}]
-  set top [expr {$bottom + $tile_height}]
+  lassign [box_of u_tile_w$row] x0 bottom x1 top
   set_io_pin_constraint -pin_names [get_ports west${row}_*] -region left:$bottom-$top
   set_io_pin_constraint -pin_names [get_ports east${row}_*] -region right:$bottom-$top
 }
 
 # links on the north and south edges, over their tile columns
-set west_column "$ring-$spine_left"
-set east_column "$spine_right-[expr {$width - $ring}]"
+set west_column "[lindex [box_of u_tile_w0] 0]-$spine_left"
+set east_column "$spine_right-[lindex [box_of u_tile_e0] 2]"
 set_io_pin_constraint -pin_names [get_ports north0_*] -region top:$west_column
 set_io_pin_constraint -pin_names [get_ports north1_*] -region top:$east_column
 set_io_pin_constraint -pin_names [get_ports south0_*] -region bottom:$west_column
