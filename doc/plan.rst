@@ -1,0 +1,406 @@
+Ottawa-DSPC plan
+================
+
+Ottawa-DSPC is a cluster of eight DSP tiles in ASAP7, clocked at 800 MHz. Each tile holds a
+five-stage RV32IM core, its instruction and data memories, and a static switch for two
+circuit-switched networks. The tiles are one hardened block, placed eight times in four mirrored
+pairs on either side of a vertical spine. The spine holds a clock divider for each tile, the
+gateway between the tiles and the fabric's AXI4-Stream ports, and the register stations of a
+288-bit pass-through bus. Ports, registers, protocols and resets are specified in *Ottawa-DSPC
+interface*. This plan gives the structure and derives the sizes and margins behind them.
+
+Partitioning
+------------
+
+=========  ================  =========  =================  ============  =============
+level      module            instances  planned cells      cell ceiling  IR drop share
+=========  ================  =========  =================  ============  =============
+tile       ``dspc_tile``     8          24,000             48,000        1.0%
+cluster    ``dspc_cluster``  1          17,000 (spine)     34,000        2.0%
+=========  ================  =========  =================  ============  =============
+
+Tile instances are ``u_tile_w0`` to ``u_tile_w3`` in the west column and ``u_tile_e0`` to
+``u_tile_e3`` in the east column, with row 0 at the south edge. East tiles are mirrored about the
+vertical axis (MY), so their spine side faces west. Every placement uses the same netlist with no
+parameter override, so ``MUL_WIDTH`` is the module default of 32. Tile ports are named by side
+(north, south, spine, outer), which keeps one netlist correct in both orientations.
+
+The cell ceilings are twice the planned counts, because synthesis settings alone move a count by
+half. The planned counts remain the reference against which each synthesis is reported.
+
+==================  ================================================  =========================
+unit                contents                                          macros
+==================  ================================================  =========================
+core                RV32IM, five stages, ``MUL_WIDTH`` x 32 multiply
+instruction memory  512 instructions, two to a row                    ``fakeram_256x64``
+data memory         2 KiB in two banks interleaved on address bit 2   ``fakeram7_256x32`` x 2
+link receivers      one 32-word input FIFO per network                ``fakeregfile_32x46`` x 2
+link transmitters   an output register per network, and a clock
+                    gate and ``full`` synchronizer per direction
+switch, loader      static settings, image loading over network 2
+gateway (spine)     stream buffers, eight 16-word receive FIFOs       ``fakeregfile_64x64`` x 2
+dividers (spine)    one per tile
+stations (spine)    two per direction of the pass-through bus
+==================  ================================================  =========================
+
+Clocking
+--------
+
+================  =================  ==============================  ===============  =========================
+clock             source             period                          uncertainty      notes
+================  =================  ==============================  ===============  =========================
+``clk_cluster``   port               1.25 ns (``func``), 5.0 ns      40 ps setup,     root of the gateway and
+                                     (``shift``)                     8 ps hold        every tile clock
+tile ``clk``      divider            ``clk_cluster`` / 1, 2 or 4     as clk_cluster   timed at divide-by-1
+``clk_fabric``    port               1.0 ns                          30 ps, 8 ps      asynchronous to clk_cluster
+``*_rx_clk``      port, forwarded    1.25 ns                         40 ps, 8 ps      one clock per link
+``*_tx_clk``      generated          as the sender's clock           40 ps, 8 ps      on each output port
+================  =================  ==============================  ===============  =========================
+
+Each divider is placed beside its tile's clock pin and built from clock gates whose enables are
+live registers. No case analysis is set on it, so timing sees the root clock's full rate, which
+is the divide-by-1 case of ``func``. A new ratio is applied only while the tile's ``loading`` is
+1. The change withholds two root edges, so the tile cycle across it lasts two root cycles longer
+than its ratio gives. ``load``, ``loading`` and ``halted`` are timed on ``clk_cluster``, because
+the tile clock is a gated copy of it.
+
+Each transmitter direction forwards its tile clock through its own clock gate, enabled by the
+output register's valid. Every ``tx_clk`` port carries a generated clock of the sender's clock,
+and every ``rx_clk`` port is a clock of its own, asynchronous to all others. A tile takes up to
+eight forwarded clocks, whose insertion delay differs from that of its own tree. The receiving
+switch selects one of them per network for the FIFO write side.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 and every register is clocked from
+``clk_cluster`` at 200 MHz. The dividers pass the root clock undivided. The fabric domain and each
+FIFO write side reach ``clk_cluster`` through a test-mode clock mux (``dspc_clock_mux``).
+
+Resets
+------
+
+``rst_cluster_n`` and ``rst_fabric_n`` are asynchronous at the ports and released synchronously
+by a reset synchronizer in each domain. Registers use synchronous reset, because the kit has no
+scan flop with an asynchronous reset. The write side of each link FIFO is the exception. Its
+clock is a gated forwarded clock that may not run, so its pointer registers take the receiver's
+reset asynchronously and are released 16 receiver cycles after the receiver. In test mode that
+asynchronous reset is held inactive, so that shifting through the reset synchronizers cannot
+clear chain flops.
+
+The closing sequence before reset, the hold-off and the switch quiet period are specified in
+*Ottawa-DSPC interface* (Resets, Switch). Their lengths are derived under Link flow control.
+
+Link flow control
+-----------------
+
+The link protocol is specified in *Ottawa-DSPC interface* (Link protocol). A receiver raises
+``full`` while its free entries, counted against the synchronized write pointer, are at most F.
+After ``full`` rises, words keep arriving for the time listed below, and F must cover the words
+that a sender at the fastest rate delivers in it.
+
+=====================================================  ===========================
+delay after the receiver's ``full`` register rises     words
+=====================================================  ===========================
+write-pointer synchronizer and ``full`` register       3 receiver cycles
+``full`` wire and forwarded clock (flat bound)         2.5 ns
+sender's first edge and its two synchronizer stages    3 sender cycles
+word in the output register                            1
+=====================================================  ===========================
+
+====================  ==============================  ======================  =====  ===========
+receiver              worst ratio (sender, receiver)  F                       depth  ``full`` at
+====================  ==============================  ======================  =====  ===========
+tile input FIFO       divide-by-1, divide-by-4        3 x 4 + 3 + 1 + 2 = 18  32     used >= 14
+gateway receive FIFO  divide-by-1, ``clk_cluster``    3 + 3 + 1 + 2 = 9       16     used >= 7
+====================  ==============================  ======================  =====  ===========
+
+The 2.5 ns flat bound covers the ``full`` path from the receiver's ``full`` register to the
+sender's first synchronizer stage, and the forwarded clock from the sender's clock gate to the
+write-side registers. It is split as follows.
+
+===================================================  =======  ======
+segment                                              level    budget
+===================================================  =======  ======
+``full`` register to ``rx_full`` pin                 tile     0.40 ns
+``tx_full`` pin to first synchronizer stage          tile     0.40 ns
+clock gate to ``tx_clk`` pin                         tile     0.20 ns
+``rx_clk`` pin through the switch mux to write side  tile     0.25 ns
+``full`` wire between the tiles' pins                cluster  0.50 ns
+forwarded clock wire between the tiles' pins         cluster  0.50 ns
+===================================================  =======  ======
+
+The tile segments add up to 1.25 ns and the cluster wires to 1.0 ns, which are the limits'
+max-delay ceilings of the two levels. The sum of 2.25 ns leaves 0.25 ns of the flat bound spare.
+At a cluster edge each cluster holds one tile end and the wires from that tile to the edge, whose
+cluster budget is 0.25 ns for ``full`` and 0.25 ns for the clock. A receiving cluster then uses
+1.15 ns and a sending cluster 1.10 ns of its 1.25 ns share, and the link again adds up to 2.25
+ns. A gateway link has its gateway end inside the cluster, and that end takes the tile-end
+budgets in addition to its wires.
+
+The ``full`` segments are bounded by ``set_max_delay`` at each level. In the cluster the bound
+runs from the receiving tile's ``full`` register, so it includes that tile's 0.40 ns. It is
+0.90 ns from the register to the sending tile's pin, 0.65 ns from the register to an ``rx_full``
+port, and 0.25 ns from a ``tx_full`` port to the tile pin. The forwarded-clock segments are insertion delays. The
+flat timing script adds both paths of every link and checks the sum against 2.5 ns.
+
+Reset and select margins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sender stops within the ``full`` wire and forwarded clock (2.5 ns) and 3 sender cycles after
+``full`` rises, and its forwarded clock falls half a sender cycle later. The slowest case is a
+divide-by-4 sender (5 ns) feeding a divide-by-1 receiver (1.25 ns). The last word then lands
+17.5 ns (14 receiver cycles) after ``full`` rises, and the forwarded clock is low after 20 ns (16
+receiver cycles).
+
+============================  ===============  ==================================  =============
+interval                      receiver cycles  needed                              least passing
+============================  ===============  ==================================  =============
+switch quiet period           20               clock low, 16                       17
+closing, ``full`` to reset    20 [1]_          last word landed, 14                14
+write-side hold-off           16               last word landed, 14 less 2 reset   13 [2]_
+============================  ===============  ==================================  =============
+
+.. [1] After ``full`` has risen, within 3 cycles of the falling reset. The model passes with
+   the 20 cycles counted from the falling reset as well.
+.. [2] Needed only when a reset is entered without the closing sequence. With the closing
+   sequence every sender has stopped before reset, and the model passes with a hold-off of one
+   cycle. The 16 cycles are kept for a reset that has no closing sequence, such as the first
+   one at power-up.
+
+Model check
+~~~~~~~~~~~
+
+The flow control is model-checked in Murphi (``model/murphi/link.m``, run by ``make model``
+outside CI). The model holds one sender with its output register and ``full`` synchronizer, the
+forwarded clock and the ``full`` wire as delay lines, and the receiver's write side, pointer
+synchronizer, head buffer and ``full`` register. Either side may be reset at any time, and the
+receiver may change its input select away from the sender and back. Time advances in ticks of
+0.625 ns, and the receiver's phase against the sender is free. A signal that changes on the tick
+of a clock edge may be sampled before or after it, which stands for metastability. The Gray code
+is therefore reduced to an old or a new pointer value.
+
+Words carry a sequence number, and the reader checks that they come in order with none lost or
+repeated. A word written into a full FIFO, into a write side held in reset or into an unselected
+input is an error, and so is a select change while a forwarded edge is on its way or the
+forwarded clock is high. A liveness property requires that a word can still be delivered from
+every state, which excludes deadlock.
+
+The FIFO is cut to F + 1 entries, the smallest depth at which ``full`` can be low. At that depth
+``full`` rises with the first visible word while the rest of a burst is in flight, and the
+entries below the threshold of a full-size FIFO add only states in which ``full`` is low. The
+wire delays are set to the full 2.5 ns, split evenly. With a free phase only their sum matters.
+
+=====================  ===========  ===========  ==  =====  =========  =====  ======
+case                   sender       receiver     F   depth  states     time   result
+=====================  ===========  ===========  ==  =====  =========  =====  ======
+tile, fast sender      divide-by-1  divide-by-4  18  19     4,464,360  147 s  pass
+tile, slow sender      divide-by-4  divide-by-1  18  19     447,992    13 s   pass
+tile, drifting sender  divide-by-1  divide-by-4  18  19     8,453,430  64 s   pass
+tile, ratio change     divide-by-1  divide-by-4  18  19     8,881,301  61 s   fail
+gateway, fast sender   divide-by-1  divide-by-1  9   10     516,872    14 s   pass
+gateway, slow sender   divide-by-4  divide-by-1  9   10     447,992    10 s   pass
+=====================  ===========  ===========  ==  =====  =========  =====  ======
+
+A drifting sender may stretch any cycle by one tick, as the clock of an asynchronous neighbor
+cluster does. In the ratio-change case the receiver's clock withholds two root edges once. These
+two cases check safety only, without the liveness pass, to stay within five minutes.
+
+F = 18 holds with one word to spare. The model still passes at F = 17 and fails at 16, and the
+gateway's F = 9 passes at 8 and fails at 7. The ratio change fails. A divide-by-4 tile whose
+clock withholds two root edges while a divide-by-1 neighbor fills its FIFO receives two more
+words after ``full`` than at a steady ratio, one more than the spare word covers. The case
+passes at F = 19, and at F = 20, which is the formula above with two words added for the
+withheld edges. The gateway's FIFOs are not affected, since ``clk_cluster`` never stops. The tile FIFOs therefore need F = 20 (``full`` at used >= 12), while the interface
+and the package constants still give 18, and ``make model`` reports the case as failing until
+they change.
+
+The model fixes these points, which the RTL must follow.
+
+* ``full`` is a register computed from the read pointer and the second stage of the
+  write-pointer synchronizer. The RTL may raise it sooner, never later.
+* The sender loads its output register from the second synchronizer stage directly. A further
+  register stage uses the whole spare word of F, and a divide-by-4 sender then needs a quiet
+  period of 21 cycles.
+* The sender's ``full`` synchronizer is never cleared to 0 by reset. It either keeps sampling or
+  resets to 1, so that a sender leaving reset does not load against a stale 0.
+* On the sender's reset edge the word in its output register may be delivered or dropped.
+* A reset during a select change abandons the change. Reset returns the select to its reset
+  value, and the closing sequence serves as that change's quiet period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 26 24
+
+   * - case
+     - counterexample
+     - resolution
+     - bench case
+   * - M1
+     - The sender's synchronizer is cleared to 0 by reset while the FIFO has just filled. Each
+       reset lets the sender load again before it sees ``full``, and the FIFO overflows.
+     - The synchronizer keeps sampling or resets to 1.
+     - +test=links, a reset of the sending side while the receiver holds ``full``
+   * - M2
+     - With a quiet period of 16 cycles, a divide-by-4 sender's last forwarded edge reaches the
+       mux 17.5 ns after ``full`` rises, and the select changes while that clock is high.
+     - 20 cycles kept. 17 is the least that passes.
+     - +test=switch_quiet, a divide-by-4 sender into a divide-by-1 receiver
+   * - M3
+     - A divide-by-4 receiver's clock withholds two root edges while a divide-by-1 sender fills
+       its FIFO, and the FIFO overflows.
+     - F = 20 for the tile FIFOs.
+     - +test=dividers, a ratio change while a neighbor fills the tile's FIFO
+   * - M4
+     - A reset entered without the closing sequence, with a hold-off of 12 cycles, lets a
+       word reach the write side as it leaves reset.
+     - Closing sequence, and a hold-off of 16 cycles.
+     - +test=reset_cluster, with a divide-by-4 neighbor sending
+
+The model leaves out the words of other directions in a shared FIFO, the loader's discard at the
+start of a load, the gateway's holding registers and timeout, the divide-by-2 ratios (between the
+cases above), wire delays below the flat bound, and the full-size FIFO depth.
+
+Floorplan
+---------
+
+==================  ==========================================================================
+item                plan
+==================  ==========================================================================
+cluster outline     222 x 438 um, about 1:2. A 5 um ring for port buffers, four tile rows with
+                    4 um channels, and a 52 um spine
+tile outline        80 x 104 um at 53% start utilization, resized from the first synthesis
+layers              tiles M1 to M5. Top signals M1 to M7, over the tiles on M6 and M7 only. M8
+                    and M9 carry the top's supply straps
+supply              one supply (VDD, VSS) fed from the chip's bumps at a 50 um pitch
+==================  ==========================================================================
+
+The cluster width is 2 x (5 + 80) + 52 = 222 um and its height 2 x 5 + 4 x 104 + 3 x 4 = 438
+um. When the tile is resized, the outline keeps the ratio of 1:2 and the spine takes up the
+difference in width.
+
+Tile outline
+~~~~~~~~~~~~
+
+The outline starts from the planned 24,000 cells, an assumed average cell area of 0.12 um2 for
+an ASAP7 mix with about one register in ten cells, and the five macros.
+
+=========================  ==================  =====  ===========
+macro                      size (um)           count  area (um2)
+=========================  ==================  =====  ===========
+``fakeram_256x64``         16.72 x 42.0        1      702.2
+``fakeram7_256x32``        8.36 x 42.0         2      702.2
+``fakeregfile_32x46``      6.08 x 16.8         2      204.3
+=========================  ==================  =====  ===========
+
+Cells take 24,000 x 0.12 = 2,880 um2 and macros 1,609 um2, so 4,489 um2 at 53% needs 8,470
+um2. The height is set by the outer edge, where the instruction memory (42 um) and the data banks
+(42 um) stand one above the other with about 20 um between and around them for the outer link
+pins and the macro halos. A height of 104 um then gives a width of 81 um, and 80 x 104 um
+(8,320 um2) starts at 54%. These figures are an estimate. The first synthesis gave 11,359 cells
+at 0.14 um2 each, and the tile was resized to 55.944 x 104.22 um with the height unchanged.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+Macros are placed N or MY only, with their pins facing the logic that uses them. The instruction
+memory stands on the outer edge in the north half, next to fetch. Both data banks stand on the
+outer edge in the south half, as a facing pair around a placement-blocked pin channel, next to
+the memory stage. The outer link pins pass between the two at mid-height. The two FIFO
+register files stand near the spine edge beside the switch.
+
+Link pins lie on their own side, with each link's clock pin centred in its data pins. A north pin
+stands at the same x as the matching south pin, so vertical hops are straight. Clock, reset,
+``load``, ``loading``, ``halted`` and the scan ports are on the spine edge. Mirroring reverses
+the pin order along the north and south edges but keeps the y order on the spine edge.
+
+Spine
+~~~~~
+
+From south to north the spine holds the gateway with both 64x64 buffers and the eight receive
+FIFOs, the dividers beside each tile's clock pin, the bus stations at a quarter and three
+quarters of the height, and the cross-spine network-1 links at each tile row.
+
+At its south end the spine's vertical tracks carry the pass-through bus (576 wires) and six
+gateway links to rows 1 to 3 (420 wires). M5 at a 48 nm pitch gives 1,083 tracks over 52 um and
+M7 at 64 nm gives 812, about 1,900 together, so the 996 wires use about half. The bus may also
+use M7 over the tile columns next to the spine.
+
+Pass-through stations
+~~~~~~~~~~~~~~~~~~~~~
+
+Each direction of the bus has two stations, the first a quarter of the height from its entry
+edge and the second a quarter from its exit edge. The run from a pin to its station is then 110
+um, within the 0.5 ns left outside the cluster at each end, and the run between stations is 219
+um within one fabric cycle. The bus takes three fabric cycles edge to edge.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+Each rail is fed from the chip's bumps at a 50 um pitch. A bump's 16 um pad lands on the M9
+straps beneath it, and those crossings are the cluster's feed points. Tiles connect at their M5
+straps. The 3% static drop is shared 1.0% to the tile and 2.0% to the cluster, because the two
+levels' drops add. The cluster's grid carries the current of eight tiles and the spine over the
+whole height, while each tile's grid is short and dense. The drop is analysed with the sustained
+workload's activity and macro powers of 4.0 mW (256x64), 2.5 mW (256x32), 1.2 mW (32x46) and 2.0
+mW (64x64).
+
+Timing budgets
+--------------
+
+At the slow corner a ``clk_cluster`` stage has 1.25 ns less 40 ps of uncertainty, with 5% derate
+on cells and nets. The first placed timing of each level, with scan flops, clock gates, derate and
+uncertainty in, must be within 5% of the period (62 ps) before routing starts.
+
+A tile-to-tile hop takes one sender cycle, from the output register through the receiver's
+switch mux into the FIFO. Setup has most of the period. Hold is the risk, because the
+receiver's forwarded-clock path through the switch mux and write-clock buffers is longer than
+its data path. The output register, clock gate and pins of each transmitter are placed together,
+and the gateway's links to row 3 (about 330 um) are routed with data and clock as one bundle.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+One set of tile budgets holds in all eight placements, mirrored ones included. Link inputs are
+timed against the forwarded clock at the pin and link outputs against the generated clock at the
+pin, so neither depends on the tile's own clock tree or on the placement.
+
+======================================  ============  ==========  ==========
+ports                                   against       max         min
+======================================  ============  ==========  ==========
+``*_rx_data``, ``*_rx_valid``           ``*_rx_clk``  550 ps in   -20 ps in
+``*_tx_data``, ``*_tx_valid``           ``*_tx_clk``  850 ps out  -20 ps out
+``*_rx_full``, ``*_tx_full``            asynchronous  400 ps      none
+``load``, ``loading``, ``halted``       ``clk``       600 ps      0
+``scan_en``, ``scan_in``, ``scan_out``  ``clk``       600 ps      0
+======================================  ============  ==========  ==========
+
+The cluster accepts link data up to 500 ps after its clock at the cluster pin. The edge wires
+are 5 um and matched, and 50 ps is allowed for the port buffers, so the tile accepts data 550 ps
+after its clock. The cluster must send data within 500 ps of its clock (output delay 750 ps).
+With 100 ps for the port buffers and wires, the tile sends within 400 ps, an output delay of 850
+ps. Inside the cluster a hop then has 150 ps of wire skew between a data bit and its clock. The
+minimums leave 40 ps of hold skew between data and clock.
+
+Flat timing with extracted parasitics across both levels and all eight placements confirms the
+set.
+
+Cluster ports
+~~~~~~~~~~~~~
+
+==================  ===================  ====================
+ports               against              budget
+==================  ===================  ====================
+links, data         forwarded clock      500 ps in, 750 ps out
+pass-through bus    ``clk_fabric``       500 ps in and out
+stream              ``clk_fabric``       450 ps in and out
+test                ``clk_cluster``      2.0 ns in ``shift``
+==================  ===================  ====================
+
+Every cluster input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+
+Scan
+----
+
+Each tile has two chains and the spine eight, with at most 1,500 flops a chain. Tile index n
+(0 to 3 west, 4 to 7 east) owns chains 2n and 2n+1, and the spine owns chains 16 to 23. Every
+chain has its own ``scan_in`` and ``scan_out`` port. The first synthesis gave 2,180 registers a
+tile, about 1,090 a chain, and the spine's estimate of 6,400 flops gives 800 a chain. Chains are
+stitched by location after the first global placement.
