@@ -2,7 +2,7 @@ package dspc_pkg;
 
   // link flow control
   localparam int TILE_FIFO_DEPTH = 32;
-  localparam int TILE_FIFO_F = 18;
+  localparam int TILE_FIFO_F = 20;
   localparam int GATEWAY_FIFO_DEPTH = 16;
   localparam int GATEWAY_FIFO_F = 9;
   localparam int WRITE_HOLDOFF_CYCLES = 16;

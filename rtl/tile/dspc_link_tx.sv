@@ -50,12 +50,8 @@ module dspc_link_tx #(
     .sync_out(full_sync)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      push_stall <= 1'b1;
-    end else begin
-      push_stall <= |(full_sync & direction_mask);
-    end
-  end
+  // the stall is taken from the second synchronizer stage with no further register,
+  // because F and the switch's quiet period count exactly two sender cycles here
+  assign push_stall = rst | (|(full_sync & direction_mask));
 
 endmodule

@@ -30,7 +30,7 @@ module link_model (
 
   dspc_link_rx #(
     .DEPTH(32),
-    .F(18)
+    .F(dspc_pkg::TILE_FIFO_F)
   ) u_receiver (
     .write_clk(rx_clk),
     .write_valid(rx_valid),

@@ -89,7 +89,7 @@ module link_neighbour #(
 
   dspc_link_rx #(
     .DEPTH(32),
-    .F(18),
+    .F(dspc_pkg::TILE_FIFO_F),
     .DIRECTIONS(1)
   ) u_rx (
     .write_clk(receiver_clk),

@@ -4,7 +4,7 @@ module link_pair #(
   parameter int SEND_PERIOD = 1250,
   parameter int RECEIVE_PERIOD = 1250,
   parameter int DEPTH = 32,
-  parameter int F = 18,
+  parameter int F = dspc_pkg::TILE_FIFO_F,
   parameter bit FLOP_STORAGE = 1'b0,
   parameter int WORDS = 3000,
   parameter int SEED = 1
