@@ -26,6 +26,26 @@ puts "memory clock pins off the tree: [llength $memory_pins]"
 
 clock_tree_synthesis -max_skew 25 -apply_ndr none
 
+# clock port buffers
+# The tree leaves a receive clock that feeds only its switch mux, and every forwarded clock behind its
+# clock gate, with no buffer at the port.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {![string match *_clk [$port getName]] || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach pin [$net getITerms] {
+    if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_R \
+      -buffer_name [$port getName]_port -net_name [$port getName]_port
+  }
+}
+
 # memory clock pins on the register tree
 # Each pin joins the net of the nearest register whose clock comes from clk through buffers alone.
 proc clock_source {net} {

@@ -10,6 +10,9 @@ global_placement -timing_driven -density 0.62
 
 source flow/tile/scan_stitch.tcl
 
+# port buffers
+buffer_ports -inputs -outputs
+
 # electrical repair, then timing at the slow corner with ideal clocks
 estimate_parasitics -placement
 repair_design
