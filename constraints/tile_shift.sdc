@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk]
 
 # every other port against clk
 # The receive clock pins carry no clock in shift mode, because the write-clock muxes select clk.
-set quiet [get_ports {clk rst_n test_mode scan_en}]
+set quiet [get_ports {clk rst_n test_mode scan_en *_tx_full}]
 set inputs {}
 foreach port [all_inputs] {
   if {[lsearch -exact $quiet $port] < 0} {
@@ -42,3 +42,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # rst_n is asynchronous at the pin and only enters the reset controller's synchronizer.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# full flags
+# full comes from a neighbour's receive side and enters a synchronizer in every mode, so it keeps the
+# bound of the functional constraints and has no hold requirement.
+set_max_delay 400 -ignore_clock_latency -from [get_ports *_tx_full]
+set_false_path -hold -from [get_ports *_tx_full]
