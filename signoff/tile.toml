@@ -60,6 +60,34 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["north_net1_tx_full", "north_net2_tx_full", "outer_net1_tx_full", "outer_net2_tx_full", "south_net1_tx_full", "south_net2_tx_full", "spine_net1_tx_full", "spine_net2_tx_full"]
+to = ["g_network[*].u_tx.u_full_sync.stage_1"]
+reason = "full comes from the receiving tile's read side and enters a two-flop synchronizer for each direction"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_network[*].u_rx.write_pointer_gray"]
+reason = "Gray write pointer of each link FIFO into the read side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_request_sync.stage_1"]
+reason = "the reset is asynchronous at the pin and released through the reset controller's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["g_network[*].u_rx.write_hold"]
+to = ["g_network[*].u_rx.write_pointer", "g_network[*].u_rx.write_pointer_gray"]
+reason = "the write side's asynchronous reset is released 16 receiver cycles after the read side leaves reset, while full is high and the sender's forwarded clock is stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["g_network[*].u_switch.select"]
+reason = "a receive clock mux select changes only at the end of a quiet period, while every forwarded clock is stopped low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
