@@ -3,7 +3,9 @@ Ottawa-DSPC design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked
 concrete cases through it. Rows R1 to R12 are the faults found then, and rows R13 to R17 are
-cases found later against the fixed plan. Each row gives the failing case, the fix made in the
+cases found later against the fixed plan. Rows R18 to R25 come from the review of the changed
+plan (the smaller tile and wider spine, the two-step reset, the quiet period, the load restart,
+the timeout setting and the cell clock muxes), and rows R26 and R27 from the link model. Each row gives the failing case, the fix made in the
 plan or the reason for none, and the run that covers it. A bench run marked "to be run" has no
 recorded result yet. The link model results are those of ``make model``, listed in
 *Ottawa-DSPC plan* (Model check).
@@ -153,3 +155,80 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - Closing sequence. ``s_axis_tready`` falls within 3 fabric cycles and every ``rx_full``
        is high within 3 cycles, and the logic enters reset 20 cycles later.
      - bench run +test=reset_cluster (to be run). Link model, the closing passes at 14 cycles.
+   * - R18
+     - A second ``LOAD`` could give the tile no rising edge of ``load``, since nothing cleared
+       it, and the inbound port would then stop behind the tile's next word.
+     - high
+     - No change. The gateway drops ``load`` once it has seen ``loading`` at 0 and then at 1
+       (*Ottawa-DSPC interface*, Loader and load protocol). The changed plan's text had left
+       this out, and the plan now states it.
+     - bench run +test=load, reload of a loaded tile
+   * - R19
+     - A restart's discard could race words in flight, so that old image words became the new
+       image's first address.
+     - high
+     - No change. A restart runs the whole entry sequence, the 20-cycle quiet period with
+       ``full`` on every direction and 4 more cycles, before the discard, so every word in
+       flight has landed and the synchronized write pointer has caught up.
+     - tile unit bench, restarted load; bench run +test=load
+   * - R20
+     - A tile halting one hop downstream (w1) stalls w0, w0's FIFO and the gateway's holding
+       register for w0 fill, and the next word for w0 blocks every register write and status
+       request behind it, with the timeout off after reset.
+     - medium
+     - A halted tile takes and drops every word that reaches its input FIFOs, so its senders
+       never stall behind it.
+     - bench run +test=halt, downstream tile halting mid-stream
+   * - R21
+     - A two-cycle ``rst_cluster_n`` pulse could be missed by a tile at divide-by-4, whose
+       synchronizer samples every fourth root edge.
+     - medium
+     - The tiles take the reset request from the gateway's reset controller, which holds it at
+       least 24 root cycles. At power-up the dividers are reset by cycle 22 and the tiles 25
+       cycles later, inside the 64-cycle minimum.
+     - four-state reset run (``make four-state``); bench run +test=reset_cluster
+   * - R22
+     - The spine, widened to keep the outline at 1:2 around the smaller tile, is mostly empty
+       (under 15% of its rows used) and a fifth of the cluster's area.
+     - medium
+     - Not changed. The requirements fix the outline at about 1:2, the tiles at 53% start
+       utilization and the channels at 10 um at most, and the tile's height is set by the
+       instruction memory over the bank pair with 140 outer link pins between them. A shorter
+       tile leaves a pin gap of about 4 um, too narrow to route the outer links. The spare width
+       carries the bus and the gateway links.
+     - floorplan check (``make tile-targets``, ``make cluster-targets``)
+   * - R23
+     - The plan's wording of the tile's macro arrangement contradicted itself.
+     - low
+     - Plan text fixed. The instruction memory is on the outer edge in the north half, and the
+       two data banks stand side by side in the south half, facing across a blocked pin channel.
+     - floorplan check, keep-out over the bank channel
+   * - R24
+     - The write side's hold-off of 16 cycles is 2.5 ns short of a divide-by-4 sender's
+       reaction.
+     - low
+     - No change. ``full`` is high through the 20 cycles of closing before the reset and through
+       the reset, so the sender has stopped long before the write side is released. The link
+       model passes with a hold-off of 1 cycle when the closing is modelled.
+     - link model, reset cases
+   * - R25
+     - An inverter and an AO22 select one of two clocks, and the switch selects one of four.
+     - low
+     - Plan text fixed. Each network has a tree of three 2:1 cell muxes and the test-mode mux,
+       and the longer forwarded-clock path is in the tile's hold budget.
+     - tile sign-off timing, hold in ``func``
+   * - R26
+     - A divide-by-4 tile whose divider withholds two root edges during a ratio change, while a
+       divide-by-1 neighbor fills its FIFO, takes two more words after ``full`` than at a steady
+       ratio, one more than F = 18 covers.
+     - high
+     - F raised to 20 for the tile FIFOs (``full`` at 12 words used), which is the formula with
+       two words added for the withheld edges.
+     - link model, ratio-change case; bench run +test=dividers
+   * - R27
+     - The sender's stall was registered once more after its ``full`` synchronizer. That third
+       stage used up the spare word of F and let a divide-by-4 sender's last forwarded edge
+       overlap a select change at the end of a 20-cycle quiet period.
+     - medium
+     - The stall is taken from the second synchronizer stage directly.
+     - link model, fast and slow sender cases; bench run +test=switch_quiet

@@ -12,18 +12,18 @@ Cluster ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  =====  ===========  ==========================================================
-port               dir    clock        description
-=================  =====  ===========  ==========================================================
-``clk_cluster``    in                  cluster clock, 800 MHz in ``func``, 200 MHz in ``shift``
-``clk_fabric``     in                  fabric clock, 1.0 GHz, asynchronous to ``clk_cluster``
-``rst_cluster_n``  in     async        reset of the cluster clock domain, active low
-``rst_fabric_n``   in     async        reset of the fabric clock domain, active low
-``test_mode``      in     static       1 in scan modes, 0 in ``func``
-``scan_en``        in     clk_cluster  scan shift enable
-``scan_in[23:0]``  in     clk_cluster  scan chain inputs
-``scan_out[23:0]`` out    clk_cluster  scan chain outputs
-=================  =====  ===========  ==========================================================
+=====================  =====  ===========  ==========================================================
+port                   dir    clock        description
+=====================  =====  ===========  ==========================================================
+``clk_cluster``        in                  cluster clock, 800 MHz in ``func``, 200 MHz in ``shift``
+``clk_fabric``         in                  fabric clock, 1.0 GHz, asynchronous to ``clk_cluster``
+``rst_cluster_n``      in     async        reset of the cluster clock domain, active low
+``rst_fabric_n``       in     async        reset of the fabric clock domain, active low
+``test_mode``          in     static       1 in scan modes, 0 in ``func``
+``scan_en``            in     clk_cluster  scan shift enable
+``scan_in[23:0]``      in     clk_cluster  scan chain inputs
+``scan_out[23:0]``     out    clk_cluster  scan chain outputs
+=====================  =====  ===========  ==========================================================
 
 Scan chains are stitched after placement. In the RTL, ``scan_out`` is driven
 low and ``scan_in`` and ``scan_en`` are unused. Chain ``2n`` and ``2n+1`` belong
@@ -36,16 +36,16 @@ Both ports are AXI4-Stream on ``clk_fabric`` with 64-bit TDATA and no TLAST,
 TKEEP, TID or TUSER. A beat is transferred on a rising edge of ``clk_fabric``
 where TVALID and TREADY are both 1.
 
-=====================  =====  ======================================
-port                   dir    description
-=====================  =====  ======================================
-``s_axis_tdata[63:0]`` in     inbound beat
-``s_axis_tvalid``      in     inbound beat valid
-``s_axis_tready``      out    inbound beat accepted
-``m_axis_tdata[63:0]`` out    outbound beat
-``m_axis_tvalid``      out    outbound beat valid
-``m_axis_tready``      in     outbound beat accepted
-=====================  =====  ======================================
+=========================  =====  ======================================
+port                       dir    description
+=========================  =====  ======================================
+``s_axis_tdata[63:0]``     in     inbound beat
+``s_axis_tvalid``          in     inbound beat valid
+``s_axis_tready``          out    inbound beat accepted
+``m_axis_tdata[63:0]``     out    outbound beat
+``m_axis_tvalid``          out    outbound beat valid
+``m_axis_tready``          in     outbound beat accepted
+=========================  =====  ======================================
 
 The outbound port follows the AXI4-Stream rules: once ``m_axis_tvalid`` is 1,
 it and ``m_axis_tdata`` hold until the beat is accepted, whatever happens in
@@ -92,16 +92,16 @@ port                        dir    clock              description
 
 The links connect to the tiles as follows.
 
-===========  ==================  =============  ====================================
-cluster edge link                tile           tile side
-===========  ==================  =============  ====================================
-west         ``west<n>_net<k>``  ``u_tile_w<n>``  outer
-east         ``east<n>_net<k>``  ``u_tile_e<n>``  outer
-north        ``north0_net<k>``   ``u_tile_w3``  north
-north        ``north1_net<k>``   ``u_tile_e3``  north
-south        ``south0_net<k>``   ``u_tile_w0``  south
-south        ``south1_net<k>``   ``u_tile_e0``  south
-===========  ==================  =============  ====================================
+===========  ==================  =================  ====================================
+cluster edge link                tile               tile side
+===========  ==================  =================  ====================================
+west         ``west<n>_net<k>``  ``u_tile_w<n>``      outer
+east         ``east<n>_net<k>``  ``u_tile_e<n>``      outer
+north        ``north0_net<k>``   ``u_tile_w3``      north
+north        ``north1_net<k>``   ``u_tile_e3``      north
+south        ``south0_net<k>``   ``u_tile_w0``      south
+south        ``south1_net<k>``   ``u_tile_e0``      south
+===========  ==================  =================  ====================================
 
 Inside the cluster, the north side of tile row ``n`` connects to the south side
 of row ``n+1`` in the same column. On network 1, the spine side of ``u_tile_w<n>``
@@ -123,12 +123,14 @@ depends on it running.
 ``full`` is computed on the receiver's own clock. It is 1 while the free
 entries of the input FIFO, counted against the write pointer as seen through
 its synchronizer, are at most F. The sender synchronizes ``full`` with two flops
-and does not load a new word while its synchronized ``full`` is 1.
+and does not load a new word while its synchronized ``full`` is 1. The load
+decision uses the second synchronizer stage directly, and reset never clears
+the synchronizer to 0.
 
 ==================================  =========  ===========  =======================
 receiver                            entries    F            ``full`` when used >=
 ==================================  =========  ===========  =======================
-tile input FIFO (either network)    32         18           14
+tile input FIFO (either network)    32         20           12
 gateway receive FIFO (per tile)     16         9            7
 ==================================  =========  ===========  =======================
 
@@ -278,7 +280,9 @@ Only the selected direction's forwarded clock writes the input FIFO. Every other
 direction sees ``full`` = 1. Before the input select of a network changes, its
 FIFO shows ``full`` on every direction for 20 tile cycles, so that every sender
 has stopped and every forwarded clock is low. The select then changes, and
-``full`` returns to its computed value.
+``full`` returns to its computed value. This also applies when a load forces
+network 2's input to the spine. A reset during a select change abandons the
+change, and the closing before the reset serves as its quiet period.
 
 Loader and load protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +437,7 @@ and then enters reset:
 * within 3 ``clk_fabric`` cycles, ``s_axis_tready`` is 0;
 * within 3 ``clk_cluster`` cycles, every ``rx_full`` of the gateway is 1, and within
   3 ``clk_cluster`` cycles plus 3 of its own cycles, every ``rx_full`` of every tile is 1;
-* 20 of its own cycles later, the domain's logic enters reset. Words already sent by
+* 20 of its own cycles after its ``rx_full`` is 1, the domain's logic enters reset. Words already sent by
   a neighbor reach the FIFO in that time.
 
 A short pulse is stretched to complete this sequence. The tiles take the reset
