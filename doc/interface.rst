@@ -93,7 +93,7 @@ port                        dir    clock              description
 The links connect to the tiles as follows.
 
 ===========  ==================  =================  ====================================
-cluster edge link                tile               tile side
+edge         cluster link        tile               tile side
 ===========  ==================  =================  ====================================
 west         ``west<n>_net<k>``  ``u_tile_w<n>``      outer
 east         ``east<n>_net<k>``  ``u_tile_e<n>``      outer
