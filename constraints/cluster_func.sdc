@@ -83,19 +83,22 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_pin
 set_false_path -hold -from [get_ports scan_in*] -to [get_pins u_tile_*/scan_in*]
 
 # full wires at the cluster edge
-# full is asynchronous at both ends of a link. The bound covers the tile's own stretch as well as the port buffer, since it is this cluster's share of the flat bound.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports *_rx_full]
+# full is asynchronous at both ends of a link, so its wires are bounded and not timed. Each bound runs from the receiving tile's full register and so holds that tile's 0.40 ns: 0.65 ns to an rx_full port, and 0.25 ns from a tx_full port to the tile pin.
+set_max_delay 650 -ignore_clock_latency -to [get_ports *_rx_full]
 set_false_path -hold -to [get_ports *_rx_full]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports *_tx_full] -to [get_pins u_tile_*/*_tx_full]
+set_max_delay 250 -ignore_clock_latency -from [get_ports *_tx_full] -to [get_pins u_tile_*/*_tx_full]
 set_false_path -hold -from [get_ports *_tx_full]
 
-# full wires inside the cluster
-# the full wires between tiles, across the spine and up it to the gateway are asynchronous like those at the edge.
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
+# full wires between tiles
+# 0.40 ns in the receiving tile and 0.50 ns of wire, across the spine or a channel.
+set_max_delay 900 -ignore_clock_latency -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
 set_false_path -hold -through [get_pins u_tile_*/*_rx_full] -to [get_pins u_tile_*/*_tx_full]
+
+# full wires to and from the gateway
+# the gateway end takes a tile end's 0.40 ns on top of the wire. From a tile to the gateway's synchronizer that would be 1.30 ns, so the bound stops at the cluster's ceiling of 1.0 ns.
 set_max_delay 1000 -ignore_clock_latency -through [get_pins u_tile_*/spine_net2_rx_full]
 set_false_path -hold -through [get_pins u_tile_*/spine_net2_rx_full]
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_tile_*/spine_net2_tx_full]
+set_max_delay 900 -ignore_clock_latency -to [get_pins u_tile_*/spine_net2_tx_full]
 set_false_path -hold -to [get_pins u_tile_*/spine_net2_tx_full]
 
 # stream buffer crossings
