@@ -107,10 +107,12 @@ class Scenario:
             words = self.cluster.outbound[tile][self.marks_outbound[tile]:]
             if words:
                 self.case.record(RECORD_GATEWAY_OUT, tile, words, f"words from tile {tile}")
+            self.marks_outbound[tile] = len(self.cluster.outbound[tile])
         for name in sorted(self.cluster.edge_out):
             words = self.cluster.edge_out[name][self.marks_edge.get(name, 0):]
             if words:
                 self.case.record(RECORD_EDGE_OUT, link_index(name), words, f"words out of {name}")
+            self.marks_edge[name] = len(self.cluster.edge_out[name])
 
     def expect_status(self, requests):
         words = []
