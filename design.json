@@ -58,7 +58,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "dspc_cluster_tb",
+    "files": [
+      "tb/dspc_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=isa",
+      "+test=links",
+      "+test=dividers",
+      "+test=load",
+      "+test=halt",
+      "+test=backpressure",
+      "+test=reset_cluster",
+      "+test=reset_fabric",
+      "+test=passthrough",
+      "+test=switch_quiet",
+      "+test=multiply"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/dspc_model.py",
   "macros": [
