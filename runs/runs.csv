@@ -7,3 +7,4 @@ tile_place_4,0f1b213,placement,57.6,0,-542.7,,,3530,12169
 tile_cts_1,6b35044,clock tree,2.9,0,-317.0,,,3782,15044
 tile_route_1,6b35044,routing,10.7,0,-253.4,0,0,3813,15562
 tile_signoff_1,6b35044,sign-off,26.1,0,-71.9,0,0,3785,15562
+tile_signoff_2,d514d82,sign-off,26.0,0,7.8,0,0,3805,15720
