@@ -108,7 +108,7 @@ word in the output register                            1
 ====================  ==============================  ======================  =====  ===========
 receiver              worst ratio (sender, receiver)  F                       depth  ``full`` at
 ====================  ==============================  ======================  =====  ===========
-tile input FIFO       divide-by-1, divide-by-4        3 x 4 + 3 + 1 + 2 = 18  32     used >= 14
+tile input FIFO       divide-by-1, divide-by-4        3 x 4 + 3 + 1 + 2 + 2   32     used >= 12
 gateway receive FIFO  divide-by-1, ``clk_cluster``    3 + 3 + 1 + 2 = 9       16     used >= 7
 ====================  ==============================  ======================  =====  ===========
 
@@ -188,29 +188,29 @@ The FIFO is cut to F + 1 entries, the smallest depth at which ``full`` can be lo
 entries below the threshold of a full-size FIFO add only states in which ``full`` is low. The
 wire delays are set to the full 2.5 ns, split evenly. With a free phase only their sum matters.
 
-=====================  ===========  ===========  ==  =====  =========  =====  ======
-case                   sender       receiver     F   depth  states     time   result
-=====================  ===========  ===========  ==  =====  =========  =====  ======
-tile, fast sender      divide-by-1  divide-by-4  18  19     4,464,360  147 s  pass
-tile, slow sender      divide-by-4  divide-by-1  18  19     447,992    13 s   pass
-tile, drifting sender  divide-by-1  divide-by-4  18  19     8,453,430  64 s   pass
-tile, ratio change     divide-by-1  divide-by-4  18  19     8,881,301  61 s   fail
-gateway, fast sender   divide-by-1  divide-by-1  9   10     516,872    14 s   pass
-gateway, slow sender   divide-by-4  divide-by-1  9   10     447,992    10 s   pass
-=====================  ===========  ===========  ==  =====  =========  =====  ======
+=====================  ===========  ===========  ==  =====  ==========  =====  ======
+case                   sender       receiver     F   depth  states      time   result
+=====================  ===========  ===========  ==  =====  ==========  =====  ======
+tile, fast sender      divide-by-1  divide-by-4  20  21     4,464,360   164 s  pass
+tile, slow sender      divide-by-4  divide-by-1  20  21     447,992     13 s   pass
+tile, drifting sender  divide-by-1  divide-by-4  20  21     8,453,430   67 s   pass
+tile, ratio change     divide-by-1  divide-by-4  20  21     13,156,672  109 s  pass
+gateway, fast sender   divide-by-1  divide-by-1  9   10     516,872     14 s   pass
+gateway, slow sender   divide-by-4  divide-by-1  9   10     447,992     10 s   pass
+=====================  ===========  ===========  ==  =====  ==========  =====  ======
 
 A drifting sender may stretch any cycle by one tick, as the clock of an asynchronous neighbor
 cluster does. In the ratio-change case the receiver's clock withholds two root edges once. These
 two cases check safety only, without the liveness pass, to stay within five minutes.
 
-F = 18 holds with one word to spare. The model still passes at F = 17 and fails at 16, and the
-gateway's F = 9 passes at 8 and fails at 7. The ratio change fails. A divide-by-4 tile whose
-clock withholds two root edges while a divide-by-1 neighbor fills its FIFO receives two more
-words after ``full`` than at a steady ratio, one more than the spare word covers. The case
-passes at F = 19, and at F = 20, which is the formula above with two words added for the
-withheld edges. The gateway's FIFOs are not affected, since ``clk_cluster`` never stops. The tile FIFOs therefore need F = 20 (``full`` at used >= 12), while the interface
-and the package constants still give 18, and ``make model`` reports the case as failing until
-they change.
+At F = 18 the model passed every steady case with one word to spare (it passed at F = 17 and
+failed at 16), and the gateway's F = 9 passes at 8 and fails at 7. The ratio change failed at
+F = 18. A divide-by-4 tile whose clock withholds two root edges while a divide-by-1 neighbor
+fills its FIFO receives two more words after ``full`` than at a steady ratio, one more than the
+spare word covers. The case passes at F = 19 and at F = 20, the formula with two words added for
+the withheld edges, so the tile FIFOs use F = 20 (``full`` at 12 words used). The steady cases
+give the same state counts at F = 18 and F = 20, because fewer than 18 words are ever in flight
+there. The gateway's FIFOs are not affected, since ``clk_cluster`` never stops.
 
 The model fixes these points, which the RTL must follow.
 
@@ -264,17 +264,19 @@ Floorplan
 ==================  ==========================================================================
 item                plan
 ==================  ==========================================================================
-cluster outline     222 x 438 um, about 1:2. A 5 um ring for port buffers, four tile rows with
-                    4 um channels, and a 52 um spine
-tile outline        80 x 104 um at 53% start utilization, resized from the first synthesis
+cluster outline     219.6 x 439.0 um, 1:2. A 5 um ring for port buffers, four tile rows with
+                    4 um channels, and a 97.7 um spine
+tile outline        55.944 x 104.22 um at 53% start utilization, from the first synthesis
 layers              tiles M1 to M5. Top signals M1 to M7, over the tiles on M6 and M7 only. M8
                     and M9 carry the top's supply straps
 supply              one supply (VDD, VSS) fed from the chip's bumps at a 50 um pitch
 ==================  ==========================================================================
 
-The cluster width is 2 x (5 + 80) + 52 = 222 um and its height 2 x 5 + 4 x 104 + 3 x 4 = 438
-um. When the tile is resized, the outline keeps the ratio of 1:2 and the spine takes up the
-difference in width.
+The cluster height is 2 x 5 + 4 x 104.22 + 3 x 4 = 439.0 um. The outline keeps the ratio of 1:2,
+so its width is 219.6 um, and the spine takes what the two tile columns and the ring leave:
+219.6 - 2 x (5 + 55.944) = 97.7 um. The planned tile of 80 x 104 um gave 222 x 438 um with a 52
+um spine. The spine's rows are mostly free, which costs area but leaves room for the bus, the
+gateway links, the clock trees and hold repair.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -301,9 +303,10 @@ Tile floorplan
 ~~~~~~~~~~~~~~
 
 Macros are placed N or MY only, with their pins facing the logic that uses them. The instruction
-memory stands on the outer edge in the north half, next to fetch. Both data banks stand on the
-outer edge in the south half, as a facing pair around a placement-blocked pin channel, next to
-the memory stage. The outer link pins pass between the two at mid-height. The two FIFO
+memory stands on the outer edge in the north half, next to fetch. The two data banks stand side by
+side in the south half, the outer one on the outer edge, facing each other across a
+placement-blocked pin channel, next to the memory stage. The outer link pins pass between the
+instruction memory and the banks at mid-height. The two FIFO
 register files stand near the spine edge beside the switch.
 
 Link pins lie on their own side, with each link's clock pin centred in its data pins. A north pin
@@ -319,8 +322,8 @@ FIFOs, the dividers beside each tile's clock pin, the bus stations at a quarter 
 quarters of the height, and the cross-spine network-1 links at each tile row.
 
 At its south end the spine's vertical tracks carry the pass-through bus (576 wires) and six
-gateway links to rows 1 to 3 (420 wires). M5 at a 48 nm pitch gives 1,083 tracks over 52 um and
-M7 at 64 nm gives 812, about 1,900 together, so the 996 wires use about half. The bus may also
+gateway links to rows 1 to 3 (420 wires). M5 at a 48 nm pitch gives 2,035 tracks over 97.7 um
+and M7 at 64 nm gives 1,526, about 3,560 together, so the 996 wires use under a third. The bus may also
 use M7 over the tile columns next to the spine.
 
 Pass-through stations

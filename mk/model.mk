@@ -4,10 +4,10 @@ MODEL_THREADS ?= 4
 RUMUR ?= rumur
 
 # periods and wires in ticks of 0.625 ns, depth cut to F + 1
-model_tile_fast_sender := SENDER_PERIOD=2 RECEIVER_PERIOD=8 F=18 DEPTH=19
-model_tile_slow_sender := SENDER_PERIOD=8 RECEIVER_PERIOD=2 F=18 DEPTH=19
-model_tile_drifting_sender := SENDER_PERIOD=2 RECEIVER_PERIOD=8 F=18 DEPTH=19 SENDER_DRIFT=true CHECK_PROGRESS=false
-model_tile_ratio_change := SENDER_PERIOD=2 RECEIVER_PERIOD=8 F=18 DEPTH=19 RECEIVER_STOP=4 CHECK_PROGRESS=false
+model_tile_fast_sender := SENDER_PERIOD=2 RECEIVER_PERIOD=8 F=20 DEPTH=21
+model_tile_slow_sender := SENDER_PERIOD=8 RECEIVER_PERIOD=2 F=20 DEPTH=21
+model_tile_drifting_sender := SENDER_PERIOD=2 RECEIVER_PERIOD=8 F=20 DEPTH=21 SENDER_DRIFT=true CHECK_PROGRESS=false
+model_tile_ratio_change := SENDER_PERIOD=2 RECEIVER_PERIOD=8 F=20 DEPTH=21 RECEIVER_STOP=4 CHECK_PROGRESS=false
 model_gateway_fast_sender := SENDER_PERIOD=2 RECEIVER_PERIOD=2 F=9 DEPTH=10
 model_gateway_slow_sender := SENDER_PERIOD=8 RECEIVER_PERIOD=2 F=9 DEPTH=10
 
