@@ -1,7 +1,6 @@
 cluster_TOP := dspc_cluster
 cluster_DESIGN := design.json
 cluster_SDC := constraints/cluster_func.sdc
-cluster_SHIFT_SDC := constraints/cluster_shift.sdc
 
 # tile abstract
 TILE_LEF ?= build/tile/views/dspc_tile.lef
