@@ -1,10 +1,9 @@
 """Transaction-level reference model of the dspc_cluster.
 
-Links are unbounded ordered queues, so the model gives the order of words on
-every link and at the gateway but not their timing. Each inbound beat is
-applied after the cluster has settled from the beats before it, which is what
-the bench arranges by waiting for the outputs it expects before it sends a
-status request or a register write that depends on them.
+Links are unbounded ordered queues, so the model gives the order of words but
+not their timing. Each inbound beat acts after the cluster has settled from the
+beats before it, so the bench must wait for the outputs it expects before it
+sends a status request or a load that depends on them.
 """
 
 from collections import deque

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Small RV32IM assembler.
-
-As a module, assemble(text) returns the list of 32-bit words, and
-assemble_program(text) also returns the symbol table. As a command line,
-`rv32asm.py prog.s -o prog.hex` writes one word per line in hex.
-"""
+"""Small RV32IM assembler for the tile test programs."""
 
 import argparse
 import ast
