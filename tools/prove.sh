@@ -19,8 +19,8 @@ libraries=$(gatesyn -e 'source flow/common/kit.tcl; puts [join [concat [kit_libr
 gatesyn ref --top "$top" $(printf -- '--lib %s ' $libraries) --remove-port scan_out \
   --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@" > "$folder/ref.log" 2>&1
 
-# the netlist without its scan outputs
-sed -e '/^ *scan_out,$/d' -e '/^ *output \[1:0\] scan_out;$/d' -e '/^ *assign scan_out\[/d' "$netlist" > "$folder/in/net.v"
+# the netlist without its scan outputs, whose port buffers then drive an inner wire
+sed -e '/^ *scan_out,$/d' -e 's/^\( *\)output \[1:0\] scan_out;$/\1wire [1:0] scan_out;/' -e '/^ *assign scan_out\[/d' "$netlist" > "$folder/in/net.v"
 
 {
   echo "input_paths:"
