@@ -41,6 +41,7 @@ STAT_RECEIVED = 0x03
 STAT_TIMEOUT = 0x04
 
 FIFO_DEPTH = 32
+PC_MASK = 0x7FF
 STEP_LIMIT = 2_000_000
 
 
@@ -121,6 +122,7 @@ class Core:
         self.halted = False
         self.running = True
         self.cycles = 0
+        self.registers = [0] * 32
 
     def stop(self):
         self.running = False
@@ -172,6 +174,7 @@ class Core:
             self.halted = True
             self.running = False
             self.events += 1
+            self.tile.drop_inputs()
             return
         uses_rs1, uses_rs2, writes_rd = uses[opcode]
 
@@ -194,7 +197,7 @@ class Core:
 
         a = source(rs1) if uses_rs1 else 0
         b = source(rs2) if uses_rs2 else 0
-        next_pc = (self.pc + 4) & MASK32
+        next_pc = (self.pc + 4) & PC_MASK
         result = None
 
         if opcode == 0x37:
@@ -203,17 +206,17 @@ class Core:
             result = (self.pc + immediate_u) & MASK32
         elif opcode == 0x6F:
             result = next_pc
-            next_pc = (self.pc + immediate_j) & MASK32
+            next_pc = self.pc + immediate_j
         elif opcode == 0x67:
             result = next_pc
-            next_pc = (a + immediate_i) & MASK32
+            next_pc = a + immediate_i
         elif opcode == 0x63:
             taken = {
                 0: a == b, 1: a != b, 4: signed(a) < signed(b), 5: signed(a) >= signed(b),
                 6: a < b, 7: a >= b,
             }[funct3]
             if taken:
-                next_pc = (self.pc + immediate_b) & MASK32
+                next_pc = self.pc + immediate_b
         elif opcode == 0x03:
             address = (a + immediate_i) & MASK32
             size = {0: 1, 1: 2, 2: 4, 4: 1, 5: 2}[funct3]
@@ -243,7 +246,7 @@ class Core:
                 self.events += 1
             elif rd:
                 self.registers[rd] = result
-        self.pc = next_pc & ~3 & MASK32
+        self.pc = next_pc & PC_MASK & ~3
         self.cycles += 1
 
     @staticmethod
@@ -367,9 +370,14 @@ class Tile:
             return self.core.cycles & MASK32
         return 0
 
+    def drop_inputs(self):
+        for net in (1, 2):
+            self.links[(net, self.input_side(net))].clear()
+
     def start_load(self):
         self.loading = True
         self.core.stop()
+        self.shadow = dict(self.switch)
         self.links[(2, SPINE)].clear()
         if (self.switch[2] & 3) != SPINE:
             self.links[(2, self.switch[2] & 3)].clear()
@@ -403,7 +411,7 @@ class Tile:
         self.loading = False
         for net in (1, 2):
             self.switch[net] = self.shadow[net]
-        self.cluster.divider_applied[self.index] = self.cluster.divider_stored[self.index]
+        self.cluster.divider_applied[self.index] = min(self.cluster.divider_stored[self.index], 2)
         self.core.start()
 
     def run(self, limit):
@@ -471,6 +479,8 @@ class Cluster:
         elif target == "gateway":
             self.outbound[back].append(word)
             self.received[back] += 1
+        elif target.core.halted and target.input_side(net) == back:
+            pass
         else:
             target.links[(net, back)].append(word)
             target.spinning = False
@@ -498,8 +508,11 @@ class Cluster:
         else:
             index = 0 if row == 0 else 4
             side = SOUTH
-        self.tiles[index].links[(net, side)].extend(word & MASK32 for word in words)
-        self.tiles[index].spinning = False
+        tile = self.tiles[index]
+        if tile.core.halted and tile.input_side(net) == side:
+            return
+        tile.links[(net, side)].extend(word & MASK32 for word in words)
+        tile.spinning = False
 
     # scheduling
     def settle(self):

@@ -478,6 +478,21 @@ def case_dividers(folder, seed):
         scenario.expect_outputs()
         scenario.expect_status([(tile, address) for tile in TILES
                                 for address in (STAT_STATE, STAT_TIMEOUT, 0x05, 0xFF)])
+
+    # a divide-by-1 neighbor fills w1 while its divider changes from 1 to 4 during a load
+    generator = random.Random(seed)
+    drain = assemble("top:\nadd x31, x30, x0\nj top")
+    scenario.start_phase("w1 at divide-by-1 drains west1")
+    scenario.divide({1: 0})
+    scenario.load({1: load_sequence(drain, switch_setting(OUTER), switch_setting(SPINE, [SPINE]))})
+    scenario.edge_in("west1_net1", random_words(generator, 32))
+    scenario.expect_outputs()
+    scenario.start_phase("w1 reloaded at divide-by-4 while west1 fills its FIFO")
+    scenario.divide({1: 2})
+    scenario.load({1: load_sequence(drain, switch_setting(OUTER), switch_setting(SPINE, [SPINE]))})
+    scenario.edge_in("west1_net1", random_words(generator, 48))
+    scenario.expect_outputs()
+    scenario.expect_status([(1, STAT_STATE)])
     case.write(folder)
 
 
