@@ -317,7 +317,8 @@ Each data word replaces exactly one instruction and leaves the other instruction
 of its memory row unchanged. Instructions that are not loaded keep their old
 value. A new ``LOAD`` for a tile whose load is in progress restarts it from step 1.
 Instructions written before the restart stay written, and switch settings
-written before it are discarded. The quiet period of the switch runs at every
+written before it are discarded. A ``LOAD`` for a running tile resets its core,
+so a word that the program has popped and not yet pushed is lost. The quiet period of the switch runs at every
 start of a load, whatever network 2's select was.
 
 Gateway
@@ -456,7 +457,8 @@ reset                    effect
                          receive FIFOs, and both 64x64 buffers are dropped. A beat already presented
                          on ``m_axis`` stays presented until accepted. The pass-through bus is unaffected.
 ``rst_fabric_n`` alone   The stream ports' fabric sides and both 64x64 buffers are reset and their
-                         words dropped. ``m_axis_tvalid`` falls. Tiles, dividers and holding registers
+                         words dropped. ``m_axis_tvalid`` and ``s_axis_tready`` fall within 3
+                         ``clk_fabric`` cycles. Tiles, dividers and holding registers
                          keep their state. The pass-through bus is unaffected.
 =======================  =======================================================================
 
