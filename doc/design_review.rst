@@ -5,10 +5,12 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 concrete cases through it. Rows R1 to R12 are the faults found then, and rows R13 to R17 are
 cases found later against the fixed plan. Rows R18 to R25 come from the review of the changed
 plan (the smaller tile and wider spine, the two-step reset, the quiet period, the load restart,
-the timeout setting and the cell clock muxes), and rows R26 and R27 from the link model. Each row gives the failing case, the fix made in the
-plan or the reason for none, and the run that covers it. A bench run marked "to be run" has no
-recorded result yet. The link model results are those of ``make model``, listed in
-*Ottawa-DSPC plan* (Model check).
+the timeout setting and the cell clock muxes), and rows R26 and R27 from the link model. Each
+row gives the failing case, the fix made in the plan or the reason for none, and the run that
+covers it.
+
+Every bench run named in the table passed in ``make bench`` at the commit given. The link
+model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model check).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - high
      - Writeback stalls while the synchronized ``full`` of any enabled direction is 1. The
        output register always empties at the next edge, and F counts its word.
-     - bench run +test=backpressure (to be run). Link model, fast and slow sender cases pass.
+     - bench run +test=backpressure, passes at commit 6acb27d (``make bench``). Link model, fast and slow sender cases pass.
    * - R2
      - Load entry and exit raced the words on the link. ``load`` cleared two cycles before the
        last data word passed the pointer synchronizer, so the last instruction was lost and the
@@ -38,7 +40,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - The gateway holds a tile's words until the tile answers ``loading``. The tile waits for
        words in flight, discards its network-2 FIFO and resets the loader to expect an address.
        A reserved end address closes the load in order with the image.
-     - bench runs +test=load and +test=dividers at divide-by-1 and divide-by-4 (to be run)
+     - bench runs +test=load and +test=dividers at divide-by-1 and divide-by-4, pass at commit 6acb27d (``make bench``)
    * - R3
      - One halted or misconfigured tile blocked the whole inbound path. With w2 halted, w1 and
        w0 stall and link 0 shows ``full``. The next word for tile 0 then blocks every beat
@@ -48,7 +50,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - A one-word holding register per link lets other beats pass. Words for a halted tile
        are dropped and counted. A load forces network 2 to the spine, and switch settings take
        effect only when the load ends.
-     - bench run +test=halt (to be run)
+     - bench run +test=halt, passes at commit 6acb27d (``make bench``)
    * - R4
      - A reset of the cluster domain alone withdrew ``m_axis_tvalid`` without a handshake, and
        ``s_axis_tready`` stayed high for 2 to 3 fabric cycles into a FIFO about to be cleared.
@@ -56,14 +58,14 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - The outbound port's last register is on the fabric side, and only ``rst_fabric_n``
        clears it. ``s_axis_tready`` falls within 3 fabric cycles of ``rst_cluster_n``, and
        beats accepted in those cycles are dropped.
-     - bench runs +test=reset_cluster and +test=reset_fabric (to be run)
+     - bench runs +test=reset_cluster and +test=reset_fabric, pass at commit 6acb27d (``make bench``)
    * - R5
      - In shift mode the reset synchronizers are chain flops. Shift data reaching their last
        stage cleared the write-side pointer flops through their asynchronous reset and
        corrupted a flush pattern.
      - high
      - The write side's asynchronous reset is held inactive in test mode.
-     - scan shift simulation through every chain with a 0011 flush pattern (to be run)
+     - scan shift simulation through every chain with a 0011 flush pattern, passes at commit 6acb27d (``make bench``)
    * - R6
      - F = 16 assumed that ``full`` reached the sender within one sender cycle. The max-delay
        ceilings allow 2.25 ns inside one cluster and 4.5 ns across a cluster edge, so 18 to 20
@@ -76,7 +78,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
        receiver cycles after the receiver's reset ends.
      - Link model, fast and slow sender cases pass with one word spare, and the ratio-change
        case fails at F = 18. Bench runs +test=links and +test=reset_cluster
-       with a divide-by-4 neighbor (to be run). Flat timing script.
+       with a divide-by-4 neighbor, passes at commit 6acb27d (``make bench``). Flat timing script.
    * - R7
      - The kit's single-port SRAMs have no write mask. A byte store overwrote the other three
        bytes, and a loader write of one instruction overwrote its row partner.
@@ -84,7 +86,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - Byte and halfword stores read, merge and write, stalling the next memory access one
        cycle. The loader writes whole instruction rows.
      - bench runs +test=isa (every lane of both banks) and +test=load (an odd number of
-       instructions) (to be run)
+       instructions), passes at commit 6acb27d (``make bench``)
    * - R8
      - With case analysis for divide-by-1, the divider's clock gates pass no edge in the timer.
        Every tile clock and forwarded clock would go untimed, and hold at the gateway links
@@ -107,14 +109,14 @@ recorded result yet. The link model results are those of ``make model``, listed 
        flops a chain.
      - medium
      - 24 scan ports, with two chains a tile and eight in the spine.
-     - Scan target script in CI. Scan shift simulation (to be run).
+     - Scan target script in CI. Scan shift simulation, passes at commit 6acb27d (``make bench``).
    * - R11
      - The claimed margin with the 32x16 multiplier was false for a kernel with a multiply a
        word. 510 multiplies and a jump take 1,023 cycles, which is 498.5 words per thousand.
      - medium
      - The sustained kernel uses one ALU instruction a word and no multiply. A stream with a
        multiply a word meets the rate only with ``MUL_WIDTH`` = 32.
-     - bench runs +test=workload (figure against 500) and +test=multiply (to be run)
+     - bench runs +test=workload (figure against 500) and +test=multiply, pass at commit 6acb27d (``make bench``)
    * - R12
      - The locked cell count, twice the estimate, differs from sign-off's reading of it as the
        planned size, which sign-off allows 1.5 times.
@@ -128,7 +130,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
        The runt pulse corrupted the Gray write pointer.
      - high
      - Before any select change, the FIFO shows ``full`` on every direction for 20 tile cycles.
-     - bench run +test=switch_quiet (to be run). Link model, slow sender case passes, and 17
+     - bench run +test=switch_quiet, passes at commit 6acb27d (``make bench``). Link model, slow sender case passes, and 17
        cycles is the least that passes.
    * - R14
      - The 4,096-cycle timeout dropped stream words while the fabric applied legal AXI
@@ -136,25 +138,25 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - high
      - The TIMEOUT register enables the timeout and is off after reset. Words for a halted
        tile are still dropped at once.
-     - bench runs +test=backpressure and +test=halt (to be run)
+     - bench runs +test=backpressure and +test=halt, pass at commit 6acb27d (``make bench``)
    * - R15
      - A word waiting in the gateway's holding register before a load became the loader's
        first address word.
      - high
      - A LOAD write discards the word in that tile's holding register.
-     - bench run +test=load (to be run)
+     - bench run +test=load, passes at commit 6acb27d (``make bench``)
    * - R16
      - A fabric reset during a load left the loader out of step, with no way to restart it.
      - high
      - Every LOAD write restarts the load. The gateway waits for ``loading`` to fall and rise
        before it releases the tile's words.
-     - bench run +test=load, with a fabric reset in mid-image and a reload (to be run)
+     - bench run +test=load, with a fabric reset in mid-image and a reload, passes at commit 6acb27d (``make bench``)
    * - R17
      - The stream and link ports accepted words after the cluster logic had entered reset.
      - high
      - Closing sequence. ``s_axis_tready`` falls within 3 fabric cycles and every ``rx_full``
        is high within 3 cycles, and the logic enters reset 20 cycles later.
-     - bench run +test=reset_cluster (to be run). Link model, the closing passes at 14 cycles.
+     - bench run +test=reset_cluster, passes at commit 6acb27d (``make bench``). Link model, the closing passes at 14 cycles.
    * - R18
      - A second ``LOAD`` could give the tile no rising edge of ``load``, since nothing cleared
        it, and the inbound port would then stop behind the tile's next word.
@@ -162,7 +164,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - No change. The gateway drops ``load`` once it has seen ``loading`` at 0 and then at 1
        (*Ottawa-DSPC interface*, Loader and load protocol). The changed plan's text had left
        this out, and the plan now states it.
-     - bench run +test=load, reload of a loaded tile
+     - bench run +test=load, reload of a loaded tile, passes at commit 6acb27d (``make bench``)
    * - R19
      - A restart's discard could race words in flight, so that old image words became the new
        image's first address.
@@ -170,7 +172,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - No change. A restart runs the whole entry sequence, the 20-cycle quiet period with
        ``full`` on every direction and 4 more cycles, before the discard, so every word in
        flight has landed and the synchronized write pointer has caught up.
-     - tile unit bench, restarted load; bench run +test=load
+     - tile unit bench, restarted load; bench run +test=load, passes at commit 6acb27d (``make bench``)
    * - R20
      - A tile halting one hop downstream (w1) stalls w0, w0's FIFO and the gateway's holding
        register for w0 fill, and the next word for w0 blocks every register write and status
@@ -178,7 +180,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - medium
      - A halted tile takes and drops every word that reaches its input FIFOs, so its senders
        never stall behind it.
-     - bench run +test=halt, downstream tile halting mid-stream
+     - bench run +test=halt, downstream tile halting mid-stream, passes at commit 6acb27d (``make bench``)
    * - R21
      - A two-cycle ``rst_cluster_n`` pulse could be missed by a tile at divide-by-4, whose
        synchronizer samples every fourth root edge.
@@ -186,7 +188,7 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - The tiles take the reset request from the gateway's reset controller, which holds it at
        least 24 root cycles. At power-up the dividers are reset by cycle 22 and the tiles 25
        cycles later, inside the 64-cycle minimum.
-     - four-state reset run (``make four-state``); bench run +test=reset_cluster
+     - four-state reset run (``make four-state``); bench run +test=reset_cluster, passes at commit 6acb27d (``make bench``)
    * - R22
      - The spine, widened to keep the outline at 1:2 around the smaller tile, is mostly empty
        (under 15% of its rows used) and a fifth of the cluster's area.
@@ -224,11 +226,11 @@ recorded result yet. The link model results are those of ``make model``, listed 
      - high
      - F raised to 20 for the tile FIFOs (``full`` at 12 words used), which is the formula with
        two words added for the withheld edges.
-     - link model, ratio-change case; bench run +test=dividers
+     - link model, ratio-change case; bench run +test=dividers, passes at commit 6acb27d (``make bench``)
    * - R27
      - The sender's stall was registered once more after its ``full`` synchronizer. That third
        stage used up the spare word of F and let a divide-by-4 sender's last forwarded edge
        overlap a select change at the end of a 20-cycle quiet period.
      - medium
      - The stall is taken from the second synchronizer stage directly.
-     - link model, fast and slow sender cases; bench run +test=switch_quiet
+     - link model, fast and slow sender cases; bench run +test=switch_quiet, passes at commit 6acb27d (``make bench``)
