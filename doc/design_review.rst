@@ -86,7 +86,7 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
      - Byte and halfword stores read, merge and write, stalling the next memory access one
        cycle. The loader writes whole instruction rows.
      - bench runs +test=isa (every lane of both banks) and +test=load (an odd number of
-       instructions), passes at commit 6acb27d (``make bench``)
+       instructions), pass at commit 6acb27d (``make bench``)
    * - R8
      - With case analysis for divide-by-1, the divider's clock gates pass no edge in the timer.
        Every tile clock and forwarded clock would go untimed, and hold at the gateway links
