@@ -27,8 +27,7 @@ puts "memory clock pins off the tree: [llength $memory_pins]"
 clock_tree_synthesis -max_skew 25 -apply_ndr none
 
 # clock port buffers
-# The tree leaves a receive clock that feeds only its switch mux, and every forwarded clock behind its
-# clock gate, with no buffer at the port.
+# The tree gives no buffer to a receive clock that feeds only its switch mux.
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {![string match *_clk [$port getName]] || $net eq "NULL"} {
@@ -50,13 +49,7 @@ foreach port [$block getBTerms] {
 # Each pin joins the net of the nearest register whose clock comes from clk through buffers alone.
 proc clock_source {net} {
   set inversions 0
-  while {1} {
-    foreach port [$net getBTerms] {
-      if {$inversions % 2 == 0} {
-        return [$port getName]
-      }
-      return ""
-    }
+  while {![llength [$net getBTerms]]} {
     set driver ""
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
@@ -79,6 +72,10 @@ proc clock_source {net} {
       return ""
     }
   }
+  if {$inversions % 2} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
 set leaves {}
@@ -100,14 +97,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin $memory_pins {
-  set box [[$pin getInst] getBBox]
-  lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
-  foreach mterm_box [[$pin getMTerm] getMPins] {
-    set shape [lindex [$mterm_box getGeometry] 0]
-    set x [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
-    set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
-    break
-  }
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach register $registers {
     lassign $register location net
