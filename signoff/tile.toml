@@ -60,6 +60,11 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
 
+# not in the tile, but in the rest of the cluster that the testbench builds around it
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["north_net1_tx_full", "north_net2_tx_full", "outer_net1_tx_full", "outer_net2_tx_full", "south_net1_tx_full", "south_net2_tx_full", "spine_net1_tx_full", "spine_net2_tx_full"]
