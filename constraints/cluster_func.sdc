@@ -57,6 +57,20 @@ foreach port [get_ports *_tx_clk] {
   set_output_delay -clock [get_name $port] -min 0 $outputs
 }
 
+# receive clocks against the others
+# The tile's views time each side's inputs against the receive clocks of every side and against the tile clock, which the switch never selects together. No path of this level crosses between a receive clock and another clock, so every such pair is bounded at one period and not held.
+set receive_clocks [get_clocks *_rx_clk]
+foreach clock [concat [get_clocks clk_cluster] $receive_clocks] {
+  set others {}
+  foreach other [concat [get_clocks clk_cluster] $receive_clocks] {
+    if {[get_name $other] ne [get_name $clock]} {
+      lappend others $other
+    }
+  }
+  set_max_delay 1250 -ignore_clock_latency -from $clock -to $others
+  set_false_path -hold -from $clock -to $others
+}
+
 # pass-through bus
 set fabric [at_mean_arrival clk_fabric]
 set_input_delay {*}$fabric -max 500 [get_ports {pass_south_in* pass_north_in*}]
@@ -78,9 +92,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_cluster_n rst_fab
 set_false_path -hold -from [get_ports {rst_cluster_n rst_fabric_n}]
 
 # scan inputs
-# scan_en is held at 0 in func, so the scan inputs carry no data there and are only bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_pins u_tile_*/scan_in*]
-set_false_path -hold -from [get_ports scan_in*] -to [get_pins u_tile_*/scan_in*]
+# scan_en is held at 0 in func, so the scan inputs carry no data there and are only bounded, into the tiles and into the first flop of each spine chain.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# scan outputs
+# each scan output follows the last flop of its chain, which in func is an ordinary register, so the outputs are bounded like the inputs.
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # full wires at the cluster edge
 # full is asynchronous at both ends of a link, so its wires are bounded and not timed. Each bound runs from the receiving tile's full register and so holds that tile's 0.40 ns: 0.65 ns to an rx_full port, and 0.25 ns from a tx_full port to the tile pin.

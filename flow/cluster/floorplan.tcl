@@ -53,6 +53,8 @@ set buffer_y [expr {$ring + 2.0}]
 place_macro -macro_name [lindex $buffers 0] -location [list [expr {$spine_left + 2.0}] $buffer_y] -orientation MY
 place_macro -macro_name [lindex $buffers 1] -location [list [expr {$spine_right - 2.0 - $buffer_width}] $buffer_y] -orientation R0
 
+source flow/cluster/scan_swap.tcl
+
 # spine regions
 # each region is an exclusive fence, so the gateway, the dividers and the bus stations stay where the data flow puts them.
 # a flat name begins with its top-level instance, whatever separator follows

@@ -4,15 +4,20 @@ read_sdc $::env(LEVEL_SDC)
 source flow/common/rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# port buffers
 file mkdir $::env(BUILD)/reports
-buffer_ports
 
 # global placement
 global_placement -timing_driven -density 0.6
 
+source flow/cluster/scan_stitch.tcl
+
+# port buffers
+# scan_en and test_mode are held by case analysis in both modes, which would leave them without a port buffer and scan_en without a tree. Both are freed until repair has buffered them.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+
 # port buffers at their pins
-# the placer leaves a port buffer anywhere along its net, which puts up to 100 um of unbuffered wire on the port side. Each one is moved to its pin, and repair then buffers the wire on the core side.
+# a port buffer goes to its pin, so that no unbuffered wire is left on the port side, and repair then buffers the wire on the core side.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
@@ -25,36 +30,14 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$die xMin]), [$die xMax] - [$master getWidth])}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$die yMin]), [$die yMax] - [$master getHeight])}]
   $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 
 # repair and legalisation
-# repair buffers join no region, and legalisation would push those that land inside a fence out of it, some by 100 um. Each one joins the region that it stands in before every legalisation.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach group [$block getGroups] {
-    foreach box [[$group getRegion] getBoundaries] {
-      lappend fences $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach {group box} $fences {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "$joined new cells joined their regions"
-}
-
+source flow/cluster/regions.tcl
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 join_regions
 detailed_placement
 repair_timing -setup
@@ -86,3 +69,4 @@ report_design_area > $reports/place_area.rpt
 set out $::env(BUILD)
 write_db $out/place.odb
 write_def $out/place.def
+write_verilog $out/place.v
