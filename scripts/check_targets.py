@@ -226,7 +226,8 @@ def trace_pass_through(instances, ports, library):
                 if (net, depth) in seen:
                     continue
                 seen.add((net, depth))
-                if net in ports and ports[net] == "output":
+                # the last station flop of a chain also drives its scan output
+                if net in ports and ports[net] == "output" and not net.startswith("scan_out"):
                     reached.add((net, depth))
                 for name, pin in loads.get(net, []):
                     cell, pins = instances[name]

@@ -148,10 +148,26 @@ foreach tile $tiles {
 }
 read_spef $::env(CLUSTER_SPEF)
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated ?
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-set examples [lrange [lmap line [lrange [split $annotation \n] 1 end] {string trim $line}] 0 3]
-row parasitics "unannotated drivers" $unannotated 0 max [join $examples " "]
+set stream [open $out/annotation.txt w]
+puts $stream $annotation
+close $stream
+
+# a driver whose net has no load has no wire to extract
+set unannotated {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [expr {[get_ports -quiet $name] ne "" ? [get_ports $name] : [get_pins -quiet $name]}]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  if {$pin eq "" || [llength $loads]} {
+    lappend unannotated $name
+  }
+}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  set unannotated {annotation not reported}
+}
+row parasitics "unannotated loaded drivers" [llength $unannotated] 0 max [join [lrange $unannotated 0 3] " "]
 
 # constraints
 set ::clock_tree_built 1
@@ -178,13 +194,20 @@ if {$mode eq "func"} {
 set_max_delay 1250 -ignore_clock_latency -through [get_pins u_tile_*/rst_n]
 set_false_path -hold -through [get_pins u_tile_*/rst_n]
 
+# full synchronizers
+# the tiles' constraints take no hold check on full in either mode, since the first synchronizer stage samples it asynchronously
+set full_synchronizers [get_pins u_tile_*/*u_full_sync.stage_1*/D]
+set_false_path -hold -to $full_synchronizers
+
 if {$mode eq "func"} {
   # full wires into the tiles
-  # full is asynchronous at both ends of a link. The cluster's bounds end at the tile pins, which are no endpoints in a flat netlist, so both levels' parts are added here, from the receiver's full register to the sender's synchronizer: 0.40 + 0.50 + 0.40 ns from a tile, 0.90 + 0.40 ns from the gateway, and 0.25 + 0.40 ns from a tx_full port. In shift every register runs on clk_cluster, and these paths are timed as they stand.
-  set full_synchronizers [get_pins u_tile_*/*u_full_sync.stage_1*/D]
+  # full is asynchronous at both ends of a link. The cluster's bounds end at the tile pins, which are no endpoints in a flat netlist, so both levels' parts are added here, from the receiver's full register to the sender's synchronizer: 0.40 + 0.50 + 0.40 ns from a tile, 0.90 + 0.40 ns from the gateway, and 0.25 + 0.40 ns from a tx_full port. In shift every register runs on clk_cluster, and the setup of these paths is timed as it stands.
   set_max_delay 1300 -ignore_clock_latency -to $full_synchronizers
   set_max_delay 650 -ignore_clock_latency -from [get_ports *_tx_full] -to $full_synchronizers
-  set_false_path -hold -to $full_synchronizers
+
+  # scan inputs into the tiles
+  # in func the cluster bounds a scan input to the tile pin, which is no endpoint in a flat netlist, so the tile's share behind its 600 ps input delay is added: 1000 + 1250 - 600 ps
+  set_max_delay 1650 -ignore_clock_latency -from [get_ports scan_in*] -through [get_pins u_tile_*/scan_in*]
 
   # tile receive FIFOs
   # the Gray write pointer crosses from the link clock into the read side's synchronizer, and the write side leaves reset while every link clock is stopped
