@@ -100,6 +100,14 @@ tile-picture: build/tile/placed.png build/tile/placed_small.png doc/images/tile_
 tile-early: build/tile/place.odb
 	signoff run signoff/tile.toml --early build/tile/place.def
 
+# whole sign-off of the tile on four cores, which takes about ten minutes
+tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
+	signoff run signoff/tile.toml -j 4
+
+# every level to GDS and through sign-off, with the project's own checks
+.PHONY: signoff tile-signoff
+signoff: tile-signoff tile-targets tile-prove
+
 tile_CLOCKS := clk $(foreach side,north south spine outer,$(foreach network,1 2,$(side)_net$(network)_rx_clk))
 
 tile-prove: build/tile/place.odb

@@ -8,3 +8,5 @@ tile_cts_1,6b35044,clock tree,2.9,0,-317.0,,,3782,15044
 tile_route_1,6b35044,routing,10.7,0,-253.4,0,0,3813,15562
 tile_signoff_1,6b35044,sign-off,26.1,0,-71.9,0,0,3785,15562
 tile_signoff_2,d514d82,sign-off,26.0,0,7.8,0,0,3805,15720
+tile_route_2,7390454,routing,14.4,0,-223.9,0,0,3832,15720
+tile_signoff_3,7390454,sign-off,26.0,0,7.8,0,0,3805,15720

@@ -48,3 +48,6 @@ The hold slack of 7.8 ps at FF leaves the 4 to 6 ps that flat timing is expected
 tile. The checks that need the testbench (design, bench, coverage, mutants, gatesim, power and ir)
 did not run, because the tile's ``bench`` entry is still empty. IR drop is therefore not measured, and
 paths through the memories rest on their typical views, so they are estimates.
+
+A third whole run, on the same layout rebuilt after a clean-up of the clock tree script and with the
+record row gone, gave SIGNOFF OPEN with 21 checks passed, the record check among them.
