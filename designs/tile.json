@@ -37,7 +37,42 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "dspc_cluster_tb",
+    "files": [
+      "rtl/lib/dspc_regfile_64x64.sv",
+      "rtl/spine/dspc_cluster.sv",
+      "rtl/spine/dspc_divider.sv",
+      "rtl/spine/dspc_gateway.sv",
+      "rtl/spine/dspc_gateway_arbiter.sv",
+      "rtl/spine/dspc_gateway_dispatch.sv",
+      "rtl/spine/dspc_gateway_tile.sv",
+      "rtl/spine/dspc_pass_station.sv",
+      "rtl/spine/dspc_stream_fifo.sv",
+      "tb/dspc_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=isa",
+      "+test=links",
+      "+test=dividers",
+      "+test=load",
+      "+test=halt",
+      "+test=backpressure",
+      "+test=reset_cluster",
+      "+test=reset_fabric",
+      "+test=passthrough",
+      "+test=switch_quiet",
+      "+test=multiply"
+    ],
+    "instance": "dut.u_tile_w0"
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
