@@ -41,7 +41,6 @@ def missing(path):
 
 def read_lef_sizes(paths):
     sizes = {}
-    site = None
     for path in paths:
         name = None
         with open(path) as handle:
@@ -51,8 +50,6 @@ def read_lef_sizes(paths):
                     name = fields[1]
                 elif name and len(fields) >= 4 and fields[0] == "SIZE":
                     sizes[name] = (float(fields[1]), float(fields[3]))
-                    if site is None and name.startswith("asap7sc7p5t"):
-                        site = sizes[name]
                 elif name and len(fields) >= 2 and fields[0] == "END" and fields[1] == name:
                     name = None
     return sizes
@@ -116,8 +113,8 @@ def slvt_share(cells):
     return slvt, len(cells)
 
 
-def read_liberty_cells(paths):
-    """Pin directions and the kind of each cell: combinational, flop, or other sequential."""
+def read_liberty_cells(paths, macro_names):
+    """Pin directions and the kind of each cell: logic, flop, or other (latches, clock gates, memories)."""
     cells = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -129,12 +126,10 @@ def read_liberty_cells(paths):
             pins = {}
             for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*[^{}]*?direction\s*:\s*(\w+)", body, re.S):
                 pins[pin.group(1)] = pin.group(2)
-            if "clock_gating_integrated_cell" in body or re.search(r"\blatch\s*\(", body) or "statetable" in body:
+            if match.group(1) in macro_names or "clock_gating_integrated_cell" in body or re.search(r"\blatch\s*\(", body) or "statetable" in body:
                 kind = "other"
             elif re.search(r"\bff\s*\(", body):
                 kind = "flop"
-            elif re.search(r"\bis_macro_cell\s*:\s*true", body) or "memory" in body[:2000]:
-                kind = "other"
             else:
                 kind = "logic"
             cells[match.group(1)] = (kind, pins)
@@ -430,7 +425,7 @@ def main():
     else:
         liberty = sorted(glob.glob(os.path.join(kit, "lib", "NLDM", "asap7sc7p5t_*_SS_nldm_*.lib*")))
         liberty += [os.path.join(kit, "lib", "NLDM", f"{macro}.lib") for macro in sorted(macro_names)]
-        library = read_liberty_cells(liberty)
+        library = read_liberty_cells(liberty, macro_names)
         instances, ports = read_netlist(args.cluster_netlist, "dspc_cluster")
         counted, faults = trace_pass_through(instances, ports, library)
         for way in ("south", "north"):
