@@ -15,8 +15,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rv32asm  # noqa: E402
 from dspc_model import (  # noqa: E402
-    Cluster, load_sequence, switch_setting, NORTH, SOUTH, SPINE, OUTER, MASK32,
-    REG_DIVIDE, STAT_STATE, STAT_DROPPED, STAT_SENT, STAT_RECEIVED, STAT_TIMEOUT,
+    Cluster, load_sequence, switch_setting, make_beat, NORTH, SOUTH, SPINE, OUTER, MASK32,
+    KIND_REGISTER_WRITE, KIND_STATUS_REQUEST, LOAD_SWITCH_NET1, LOAD_SWITCH_NET2, LOAD_END,
+    REG_DIVIDE, REG_TIMEOUT, STAT_STATE, STAT_DROPPED, STAT_SENT, STAT_RECEIVED, STAT_TIMEOUT,
 )
 
 # record types
@@ -28,6 +29,8 @@ RECORD_LOAD = 0x0005
 RECORD_STATUS = 0x0006
 RECORD_DIVIDE = 0x0007
 RECORD_WRITE = 0x0008
+RECORD_BEATS = 0x0009
+RECORD_REPLIES = 0x000A
 RECORD_PHASE = 0x00F0
 RECORD_END = 0x00FF
 
@@ -96,6 +99,20 @@ class Scenario:
     def gateway_in(self, tile, words):
         self.cluster.send_words(tile, words)
         self.case.record(RECORD_GATEWAY_IN, tile, words, f"words to tile {tile}")
+
+    def beats(self, beats):
+        """Raw inbound beats sent back to back, and the status replies they cause."""
+        first_reply = len(self.cluster.replies)
+        for beat in beats:
+            self.cluster.beat(beat)
+        words = []
+        for beat in beats:
+            words += [beat >> 32, beat & MASK32]
+        self.case.record(RECORD_BEATS, 0, words, "raw beats, high and low word")
+        words = []
+        for beat in self.cluster.replies[first_reply:]:
+            words += [beat >> 32, beat & MASK32]
+        self.case.record(RECORD_REPLIES, 0, words, "status replies to the raw beats")
 
     def edge_in(self, link, words):
         self.cluster.edge_send(link, words)
@@ -588,6 +605,24 @@ def case_backpressure(folder, seed):
     scenario.start_phase("m_axis_tready held low with the timeout on")
     scenario.gateway_in(0, random_words(generator, 512))
     scenario.expect_outputs()
+
+    # w1 fills the outbound path, so the reply to the status request cannot leave
+    scenario.start_phase("register writes, discarded kinds and words pass a status reply that waits")
+    filler = assemble("\n".join(["li a0, 200", "fill:", "addi x31, a0, 0", "addi a0, a0, -1",
+                                 "bnez a0, fill", "ecall"]))
+    echo = echo_program("add x30, x31, s0", 0x4000)
+    scenario.load({0: load_sequence(echo, switch_setting(SPINE, [OUTER]), switch_setting(SPINE)),
+                   1: load_sequence(filler, switch_setting(SPINE), switch_setting(SPINE, [SPINE]))})
+    scenario.beats([
+        make_beat(KIND_STATUS_REQUEST, 2, 0, STAT_SENT),
+        make_beat(KIND_REGISTER_WRITE, 0, 0, REG_TIMEOUT),
+        make_beat(5, 0, 0x12345678, 0x00),
+        make_beat(15, 0, 0x9ABCDEF0, 0x01),
+        make_beat(4, 1, 0, 0x00),
+    ])
+    scenario.gateway_in(0, random_words(generator, 16))
+    scenario.expect_outputs()
+    scenario.expect_status([(0, STAT_TIMEOUT), (1, STAT_STATE), (1, STAT_RECEIVED)])
     case.write(folder)
 
 
