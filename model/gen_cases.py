@@ -385,7 +385,45 @@ def case_isa(folder, seed):
     scenario.expect_outputs()
     scenario.expect_status([(tile, address) for tile in TILES
                             for address in (STAT_STATE, STAT_DROPPED, STAT_SENT, STAT_RECEIVED)])
+
+    # every halting code on every tile, a different code on each tile in a round
+    codes = halting_codes()
+    for round_number in range(len(codes)):
+        scenario.start_phase(f"halting codes, round {round_number + 1}")
+        images = {}
+        for tile in TILES:
+            index = (round_number + 5 * tile) % len(codes)
+            program = assemble("\n".join([
+                "li a1, 5", f"addi x31, x0, {0x610 + index}", f".word {codes[index]:#010x}",
+                "addi x31, a1, 0x55", "addi x31, a1, 0x56", "addi x31, a1, 0x57",
+                "addi x30, x0, 0x66", "addi x31, x31, 0"]))
+            images[tile] = load_sequence(program, switch_setting(SPINE, [SPINE]),
+                                         switch_setting(SPINE, [SPINE]))
+        scenario.load(images)
+        scenario.expect_outputs()
+    scenario.expect_status([(tile, STAT_STATE) for tile in TILES])
     case.write(folder)
+
+
+def halting_codes():
+    """Instruction words that must halt the core, one per illegal encoding group."""
+    def with_funct3(word, funct3):
+        return (word & ~0x7000) | (funct3 << 12)
+
+    branch = rv32asm.assemble("beq a1, a1, 8")[0]
+    load = rv32asm.assemble("lw a2, 0(a1)")[0]
+    store = rv32asm.assemble("sw a1, 0(a1)")[0]
+    codes = [
+        0x00000073, 0x00100073, 0x34011073, 0x300022F3, 0x30546073, 0x10500073,
+        0x00000000, 0xFFFFFFFF, 0x00000001, 0x0000000B, 0x0000202F, 0x00000057,
+        with_funct3(branch, 2), with_funct3(branch, 3),
+        0x00059067, with_funct3(load, 3), with_funct3(load, 6), with_funct3(load, 7),
+        with_funct3(store, 3), with_funct3(store, 4),
+        0x40001033, 0x04000033, 0x4000E033, 0x4000A033,
+        0x40001013, 0x2005D013, 0x0000200F, 0x0000700F,
+    ]
+    assert len(codes) == 28
+    return codes
 
 
 def echo_program(body, tag):
