@@ -721,6 +721,13 @@ def case_passthrough(folder, seed):
     scenario.cluster.write_register(3, 0x02, 1)
     case.record(RECORD_WRITE, 0, [3, 0x02, 1], "register write: tile, address, value")
     scenario.expect_status([(tile, STAT_TIMEOUT) for tile in TILES])
+
+    # every tile takes both networks from its outer edge and pops nothing, ready for test mode
+    scenario.start_phase("outer inputs selected on both networks, no pops")
+    idle = assemble("top:\nj top")
+    scenario.load({tile: load_sequence(idle, switch_setting(OUTER), switch_setting(OUTER))
+                   for tile in TILES})
+    scenario.expect_outputs()
     case.write(folder)
 
 
