@@ -597,6 +597,31 @@ def case_load(folder, seed):
     scenario.gateway_in(2, random_words(generator, 16))
     scenario.expect_outputs()
     scenario.expect_status([(0, STAT_STATE), (1, STAT_STATE), (2, STAT_STATE)])
+
+    # the restart keeps instructions 0 and 1 of the first attempt and drops both its settings
+    scenario.start_phase("a restarted load keeps its instructions and drops its switch settings")
+    scenario.divide({tile: 0 for tile in TILES})
+    scenario.load({tile: load_sequence(echo_program("add x31, x31, s0", 0x5000 + tile),
+                                       switch_setting(SPINE), switch_setting(SPINE, [SPINE]))
+                   for tile in TILES})
+    for tile in TILES:
+        scenario.gateway_in(tile, random_words(generator, 4))
+    scenario.expect_outputs()
+    programs = {tile: echo_program("add x31, x31, s0", 0x6000 + tile) for tile in TILES}
+    scenario.load({tile: [LOAD_SWITCH_NET2, switch_setting(OUTER), LOAD_SWITCH_NET1,
+                          switch_setting(NORTH, [OUTER]), 0, programs[tile][0], 1, programs[tile][1]]
+                   for tile in TILES})
+    scenario.expect_status([(tile, STAT_TIMEOUT) for tile in TILES])
+    rest = {}
+    for tile in TILES:
+        rest[tile] = []
+        for index in range(2, len(programs[tile])):
+            rest[tile] += [index, programs[tile][index]]
+        rest[tile].append(LOAD_END)
+    scenario.load(rest)
+    for tile in TILES:
+        scenario.gateway_in(tile, random_words(generator, 4))
+    scenario.expect_outputs()
     case.write(folder)
 
 
