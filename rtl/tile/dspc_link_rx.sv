@@ -62,18 +62,24 @@ module dspc_link_rx #(
   assign write_reset = write_hold & ~test_mode;
 
   // write pointer
+  // Only the Gray pointer is stored, and the binary one is decoded from it, so the
+  // two can never disagree, whatever state the write side starts in.
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer_next;
   logic [POINTER_WIDTH-1:0] write_pointer_gray;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin
+      write_pointer[bit_index] = ^(write_pointer_gray >> bit_index);
+    end
+  end
 
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge write_clock or posedge write_reset) begin
     if (write_reset) begin
-      write_pointer <= '0;
       write_pointer_gray <= '0;
     end else if (write_valid) begin
-      write_pointer <= write_pointer_next;
       write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
@@ -152,13 +158,17 @@ module dspc_link_rx #(
   // the head buffer has room for a read when a slot is free or the head leaves this cycle
   assign read_enable = stored && !discard && ((head_count + {1'b0, read_pending} <= 2'd1) || pop);
 
+  // While the write side is held, the read side follows the synchronized write
+  // pointer instead of clearing to 0. The pointers then agree at the release even
+  // where a simulator never applied the write side's reset, because that reset was
+  // already high when the simulation started.
   always_ff @(posedge clk) begin
-    if (rst || write_hold) begin
+    if (rst) begin
       read_pointer <= '0;
       fetch_pointer <= '0;
       read_pending <= 1'b0;
       head_count <= '0;
-    end else if (discard) begin
+    end else if (write_hold || discard) begin
       read_pointer <= synced_pointer;
       fetch_pointer <= synced_pointer;
       read_pending <= 1'b0;
