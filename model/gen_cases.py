@@ -237,6 +237,9 @@ def isa_program(tile, generator, net2_words, net1_words):
     def pair():
         return generator.sample(pool, 2)
 
+    # every register starts at 0 after a load
+    lines += [f"addi x31, x{register}, 0" for register in range(1, 30)]
+
     # partner exchange on network 1
     for index in range(net1_words):
         lines.append(f"li a0, {generator.getrandbits(32)}")
@@ -354,11 +357,51 @@ def isa_program(tile, generator, net2_words, net1_words):
     lines += ["auipc a7, 0", "jalr x31, 15(a7)", "addi x31, x0, 94", "addi x31, x0, 93"]
     lines += ["fence", "fence.i"]
 
+    # operands kept by an instruction that waits in execute for a network word, while the
+    # producer of its other operand moves on; the east tile sends first, so neither waits for ever
+    leftover = net1_words - 3
+    lines += ["addi x31, x30, 0"] * leftover
+    def delay():
+        loop = new_label()
+        return ["li a0, 40", f"{loop}:", "addi a0, a0, -1", f"bnez a0, {loop}"]
+
+    receives = (["add a2, s0, s1", "nop", "add x31, x30, a2"], ["add a3, s2, s3", "sub x31, a3, x30"],
+                ["xor a2, s6, s7", "and x31, x30, a2"])
+    sends = ("addi x30, s4, 0", "addi x30, s5, 0", "addi x30, s9, 0")
+    for receive, send in zip(receives, sends):
+        if tile < 4:
+            lines += receive + [send]
+        else:
+            lines += delay() + [send] + receive
+
+    # stores to the status addresses leave the data memory rows they alias untouched
+    aliases = (0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x7F8, 0x7FC)
+    for offset, register in zip(aliases, pool):
+        lines.append(f"sw {register}, {offset}(x0)")
+    lines += ["sw s8, 0x800-0x1000(x0)", "sw s9, 0x804-0x1000(x0)", "sh s10, 0x808-0x1000(x0)",
+              "sb s11, 0x80e-0x1000(x0)", "sw s8, 0x810-0x1000(x0)", "sh s9, 0x816-0x1000(x0)",
+              "sw s10, 0xff8-0x1000(x0)", "sb s11, 0xffd-0x1000(x0)"]
+    lines += [f"lw x31, {offset}(x0)" for offset in aliases]
+
+    # all ones, all zeros and alternating bits in both banks, then one row per address bit
+    lines.append("li a5, 0x3a8")
+    for pattern in (0, 0xFFFFFFFF, 0x55555555, 0xAAAAAAAA):
+        lines += [f"li a6, {pattern}", "sw a6, 0(a5)", "sw a6, 4(a5)", "lw x31, 0(a5)", "lw x31, 4(a5)"]
+    rows = [8 << bit for bit in range(8)]
+    for index, row in enumerate(rows):
+        lines += [f"sw {pool[index]}, {row}(x0)", f"sw {pool[index + 4]}, {row + 4}(x0)"]
+    for row in rows:
+        lines += [f"lw x31, {row}(x0)", f"lw x31, {row + 4}(x0)"]
+
     # cycle counter between two reads eleven instructions apart
     lines += ["lw a0, 0x80c-0x1000(x0)"] + ["nop"] * 10 + [
         "lw a1, 0x80c-0x1000(x0)", "sub a2, a1, a0", "sltiu x31, a2, 64", "sltiu a3, a2, 11",
         "xori x31, a3, 1",
     ]
+
+    # each register written and read back on its own
+    lines += [f"addi x{register}, x0, {register * 67 - 1000}" for register in range(1, 30)]
+    lines += [f"addi x31, x{register}, 0" for register in range(1, 30)]
 
     # halt, with a push and pop behind it that must not happen
     ending = ("ecall", "ebreak", ".word 0x34011073", ".word 0x00000000")[tile % 4]
