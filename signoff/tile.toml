@@ -85,7 +85,7 @@ reason = "the reset is asynchronous at the pin and released through the reset co
 [[crossing]]
 scheme = "other"
 from = ["g_network[*].u_rx.write_hold"]
-to = ["g_network[*].u_rx.write_pointer", "g_network[*].u_rx.write_pointer_gray"]
+to = ["g_network[*].u_rx.write_pointer_gray"]
 reason = "the write side's asynchronous reset is released 16 receiver cycles after the read side leaves reset, while full is high and the sender's forwarded clock is stopped"
 
 [[crossing]]
