@@ -357,8 +357,8 @@ def isa_program(tile, generator, net2_words, net1_words):
     lines += ["auipc a7, 0", "jalr x31, 15(a7)", "addi x31, x0, 94", "addi x31, x0, 93"]
     lines += ["fence", "fence.i"]
 
-    # operands kept by an instruction that waits in execute for a network word, while the
-    # producer of its other operand moves on; the east tile sends first, so neither waits for ever
+    # An instruction that waits in execute for a network word keeps its other operand after the
+    # producer has moved on. The east tile sends first, so that neither tile waits for ever.
     leftover = net1_words - 3
     lines += ["addi x31, x30, 0"] * leftover
     def delay():
