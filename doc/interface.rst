@@ -25,6 +25,12 @@ port                   dir    clock        description
 ``scan_out[23:0]``     out    clk_cluster  scan chain outputs
 =====================  =====  ===========  ==========================================================
 
+With ``test_mode`` at 1, every register is clocked from ``clk_cluster``: the
+dividers pass it undivided, the fabric domain and the pass-through stations
+are clocked from it, every input FIFO's write side is clocked from its own
+tile clock, and every forwarded clock toggles on every edge. ``test_mode`` is
+static in operation and 0 in ``func``.
+
 Scan chains are stitched after placement. In the RTL, ``scan_out`` is driven
 low and ``scan_in`` and ``scan_en`` are unused. Chain ``2n`` and ``2n+1`` belong
 to tile index ``n``, and chains 16 to 23 to the spine.
@@ -195,7 +201,7 @@ DIV, DIVU, REM, REMU              RISC-V results, including division by zero and
 
 A halted core stops fetching and raises ``halted``. Every instruction before the
 halting one completes. ``halted`` stays 1 until the next load begins or the
-tile is reset. While ``halted`` is 1, the tile takes every word that reaches
+tile is reset, and falls at the first tile clock edge at which ``load`` is 1. While ``halted`` is 1, the tile takes every word that reaches
 either input FIFO and drops it, so its senders never stall behind it.
 
 Program counter and instruction memory
@@ -390,6 +396,9 @@ Dispatch and its order
 
 Inbound beats are taken in the order received, at most one each
 ``clk_cluster`` cycle. Register writes and status requests act in that order.
+A status request is answered with the values of the cycle in which it is
+taken, and waits only while the previous reply has not left. Register writes,
+discarded kinds and words never wait for a status reply.
 A word for tile n moves into that tile's one-word holding register, and from
 there onto the link when the tile's synchronized ``full`` is 0 and ``load`` is
 0. While a word waits in a holding register, beats behind it go on, unless one
