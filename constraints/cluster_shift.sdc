@@ -5,6 +5,15 @@ create_clock -name clk_cluster -period 5000 [get_ports clk_cluster]
 set_clock_uncertainty -setup 40 [get_clocks clk_cluster]
 set_clock_uncertainty -hold 8 [get_clocks clk_cluster]
 
+# forwarded clocks
+# every forwarded clock port carries clk_cluster in shift as in func, so it is a clock and not a data output.
+foreach port [get_ports *_tx_clk] {
+  set name [get_name $port]
+  create_generated_clock -name $name -source [get_ports clk_cluster] -master_clock clk_cluster -divide_by 1 $port
+  set_clock_uncertainty -setup 40 [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+}
+
 # test straps
 # shift puts every register on clk_cluster through the test-mode clock muxes and selects the scan data pins.
 set_case_analysis 1 [get_ports test_mode]
@@ -26,5 +35,15 @@ source /opt/signoff/sdc.tcl
 set cluster [at_mean_arrival clk_cluster]
 set_input_delay {*}$cluster -max 2000 [all_inputs -no_clocks]
 set_input_delay {*}$cluster -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$cluster -max 2000 [all_outputs]
-set_output_delay {*}$cluster -min 0 [all_outputs]
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match *_tx_clk [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set_output_delay {*}$cluster -max 2000 $data_outputs
+set_output_delay {*}$cluster -min 0 $data_outputs
+
+# link inputs
+# In shift the link data and valid inputs reach only the tiles' receive FIFOs and the data pins of registers that load their scan inputs. The tiles' views time them against the tile clock, which arrives a tile's insertion delay after the spine's mean, so their hold into the tiles is not checked here.
+set_false_path -hold -from [get_ports {*_rx_data* *_rx_valid}]

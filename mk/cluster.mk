@@ -23,11 +23,44 @@ build/cluster/synth.v: build/cluster/stamps/synth
 $(eval $(call content_stamp,build/cluster/stamps/synth,$(cluster_RTL) $(cluster_DESIGN) $(cluster_SDC) $(TILE_LIB) $(TILE_LEF) tools/synth.tcl flow/common/kit.tcl,))
 
 # floorplan with grid and pins, then placement
-cluster_floorplan_SCRIPTS := flow/cluster/floorplan.tcl flow/cluster/read.tcl flow/cluster/power.tcl flow/cluster/feed_points.tcl flow/cluster/pins.tcl
-cluster_place_SCRIPTS := flow/cluster/place.tcl flow/cluster/read.tcl flow/common/checks.tcl
+cluster_floorplan_SCRIPTS := flow/cluster/floorplan.tcl flow/cluster/read.tcl flow/cluster/scan_swap.tcl flow/cluster/power.tcl flow/cluster/feed_points.tcl flow/cluster/pins.tcl
+cluster_place_SCRIPTS := flow/cluster/place.tcl flow/cluster/read.tcl flow/cluster/scan_stitch.tcl flow/cluster/regions.tcl flow/common/checks.tcl
+cluster_cts_SCRIPTS := flow/cluster/cts.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
+cluster_repair_SCRIPTS := flow/cluster/repair.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
+cluster_shift_SCRIPTS := flow/cluster/shift.tcl flow/cluster/read.tcl flow/cluster/regions.tcl constraints/cluster_shift.sdc
+cluster_route_SCRIPTS := flow/cluster/route.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
+
+# the tile's views at every corner
+TILE_LIBS = $(foreach corner,SS TT FF,$(subst _SS.lib,_$(corner).lib,$(TILE_LIB)))
 
 $(eval $(call layout_stage,cluster,floorplan,build/cluster/synth.v $(TILE_LEF) $(TILE_LIB)))
 $(eval $(call layout_stage,cluster,place,build/cluster/floorplan.odb $(TILE_LEF) $(TILE_LIB)))
+$(eval $(call layout_stage,cluster,cts,build/cluster/place.odb $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,repair,build/cluster/cts.odb $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,shift,build/cluster/repair.odb $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,route,build/cluster/shift.odb $(TILE_LEF) $(TILE_LIBS)))
+
+# timing repair from the clock tree on sees the slow and the fast corner
+build/cluster/cts.odb build/cluster/repair.odb build/cluster/shift.odb build/cluster/route.odb: export CORNERS := SS FF
+build/cluster/shift.odb: export SHIFT_SDC := constraints/cluster_shift.sdc
+
+# final layout, netlist and parasitics
+build/cluster/final.def build/cluster/final.v build/cluster/final.spef: build/cluster/route.odb
+	cp build/cluster/route$(suffix $@) $@
+
+# GDS, with the tile's layout and the kit's cells
+TILE_GDS ?= build/tile/final.gds
+
+build/cluster/final.gds: build/cluster/final.def flow/cluster/gds.py $(TILE_GDS)
+	python3 flow/cluster/gds.py --def $< --top $(cluster_TOP) --technology $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS),--gds $(gds)) --block $(TILE_GDS) --allow-empty 'fake*' --out $@ > build/cluster/gds.log 2>&1
+
+# spine and tile chains, traced through the tile's netlist
+TILE_NETLIST ?= build/tile/final.v
+
+cluster-chains: build/cluster/place.odb
+	python3 scripts/scan_chains.py build/cluster/place.v $(TILE_NETLIST) --top $(cluster_TOP) --chains 24
 
 # layout picture
 build/cluster/placed.png: build/cluster/place.odb flow/cluster/picture.tcl
@@ -38,15 +71,27 @@ build/cluster/placed.png: build/cluster/place.odb flow/cluster/picture.tcl
 build/cluster/placed_small.png: build/cluster/placed.png
 	convert $< -resize 365x731 -strip $@
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-picture cluster-early cluster-targets
+build/cluster/routed.png: build/cluster/final.def flow/cluster/picture.tcl
+	LAYOUT_DEF=build/cluster/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -gui -exit flow/cluster/picture.tcl > build/cluster/picture_routed.log 2>&1
+
+doc/images/cluster_routed.png: build/cluster/routed.png
+	convert $< -resize 365x731 -strip $@
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-repair cluster-shift cluster-route cluster-final cluster-picture cluster-early cluster-targets cluster-chains
 cluster-synth: build/cluster/synth.v
 cluster-floorplan: build/cluster/floorplan.odb
 cluster-place: build/cluster/place.odb
-cluster-picture: build/cluster/placed.png build/cluster/placed_small.png
+cluster-cts: build/cluster/cts.odb
+cluster-repair: build/cluster/repair.odb
+cluster-shift: build/cluster/shift.odb
+cluster-route: build/cluster/route.odb
+cluster-final: build/cluster/final.def build/cluster/final.v build/cluster/final.spef build/cluster/final.gds
+cluster-picture: build/cluster/placed.png build/cluster/placed_small.png doc/images/cluster_routed.png
 
 cluster-early: build/cluster/place.odb
 	signoff run signoff/cluster.toml --early build/cluster/place.def
 
 cluster-targets: build/cluster/place.odb
 	python3 scripts/check_floorplan.py --level cluster --def build/cluster/place.def \
-	  --floorplan-def build/cluster/floorplan.def --flow flow/cluster
+	  --floorplan-def build/cluster/floorplan.def --netlist build/cluster/place.v --flow flow/cluster

@@ -1,0 +1,167 @@
+source flow/cluster/read.tcl
+read_db $::env(BUILD)/place.odb
+source flow/common/rc.tcl
+read_sdc $::env(LEVEL_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/cluster/regions.tcl
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# clock wires are estimated on M5, which has about a third of the platform's default resistance
+set_wire_rc -clock -layer M5
+
+# stream buffer clock pins off the tree
+# The tree builder would put the two 64x64 buffers on a macro tree of their own, clocked well before
+# the registers around them. Each clock pin is hung on the register tree of its own root net once
+# that tree is built.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set pin [$inst findITerm $name]
+    lappend memory_pins $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# clock trees
+# The dividers' outputs and the gateway's forwarded clocks each drive one tile clock pin, and the tree
+# balances them with the insertion delay of the tile's views. The clock muxes are not copied, so that
+# each stays a single root beside its own clock's source.
+clock_tree_synthesis -max_skew 30 -apply_ndr none -no_gate_clones
+
+# clock port buffers
+# A receive clock that only crosses the ring into its tile, and a forwarded clock that leaves a tile for
+# its port, get no buffer from the tree.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {![string match *_clk [$port getName]] || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach pin [$net getITerms] {
+    if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_R \
+      -buffer_name [$port getName]_port -net_name [$port getName]_port
+  }
+}
+
+# the fabric clock mux stands by its port at the south edge, over 300 um from the root of its tree
+repair_clock_nets
+
+# a net that a clock root drives through buffers and an even number of inverters
+proc reaches {net root} {
+  set inversions 0
+  while {$net ne $root} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  expr {$inversions % 2 == 0}
+}
+
+# test clock of the fabric domain
+# In shift the fabric domain takes clk_cluster through its test-mode mux. func holds that mux input off,
+# so the tree reaches it from a deep leaf, and the fabric registers came over 200 ps after the spine's
+# in shift. The input is fed from a buffer on the clock port instead, which the shift stage delays to
+# the spine's mean arrival, and its old leaf buffers go if nothing else hangs on them.
+set db [ord::get_db]
+set port_net [[$block findBTerm clk_cluster] getNet]
+set mux [$block findInst u_fabric_clock_mux.u_mux]
+foreach pin [$mux getITerms] {
+  if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [reaches [$pin getNet] $port_net]} {
+    set test_pin $pin
+  }
+}
+set test_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] test_clock_buffer]
+set test_net [odb::dbNet_create $block test_clock]
+$test_net setSigType CLOCK
+[$test_buffer findITerm A] connect $port_net
+[$test_buffer findITerm Y] connect $test_net
+set left [list [$test_pin getNet]]
+$test_pin disconnect
+$test_pin connect $test_net
+lassign [$mux getLocation] x y
+$test_buffer setLocation $x $y
+$test_buffer setPlacementStatus PLACED
+while {[llength $left]} {
+  set net [lindex $left 0]
+  set left [lrange $left 1 end]
+  if {[$net getBTermCount] || [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set driver [$pin getInst]
+    if {[string match clkbuf* [$driver getName]]} {
+      lappend left [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+
+# stream buffer clock pins on the register tree
+# Each pin joins the leaf net of the nearest register whose clock comes from the pin's old net through
+# buffers and an even number of inverters.
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net ne "NULL"} {
+    dict lappend leaves $net [$inst getLocation]
+  }
+}
+foreach {pin root} $memory_pins {
+  set box [[$pin getInst] getBBox]
+  set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+  set x [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
+  set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+  set best ""
+  dict for {net locations} $leaves {
+    if {![reaches $net $root]} {
+      continue
+    }
+    foreach location $locations {
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $net
+      }
+    }
+  }
+  $pin connect $nearest
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$nearest getName]"
+}
+join_regions
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+
+write_db $::env(BUILD)/cts.odb
+write_def $::env(BUILD)/cts.def
