@@ -111,6 +111,12 @@ foreach pin $memory_pins {
   }
   $pin connect $nearest
   puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$nearest getName]"
+
+  # A buffer of its own keeps the memory's clock pin capacitance off the register leaf, whose
+  # clock slew it had pushed past the limit at the typical corner.
+  set load [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  insert_buffer -load_pins [list $load] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -buffer_name memory_clock_buffer -net_name memory_clock
 }
 
 # constraints again, with the port budgets at the tree's mean arrival
