@@ -22,7 +22,7 @@ worst clock slew at TT                   71.7 ps       within 60 ps
 clocks check                             32 of 34      34 of 34
 setup slack, func, SS                    +13.1 ps      +28.2 ps
 hold slack, worst corner                 +7.2 ps       +7.2 ps
-clock skew                               114 ps        77 ps
+clock skew                               86 ps         77 ps
 =======================================  ============  ============
 
 The after column is ``signoff run signoff/tile.toml --only crossings,parasitics,slack,clocks,electrical``
