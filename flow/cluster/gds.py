@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -21,7 +22,8 @@ technology = db.Technology()
 technology.load(arguments.technology)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = arguments.lef
+# the reader looks for a relative LEF path beside the DEF, where it would miss it without a word
+config.lef_files = [os.path.abspath(lef) for lef in arguments.lef]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 config.produce_placement_blockages = False
