@@ -32,7 +32,7 @@ TARGETS = {
         "signal_layers": ("M1", "M7"),
         "supply_top": "M9",
         "pin_layers": {"M4", "M5", "M6", "M7"},
-        "chains": 8,
+        "chains": 24,
         "chain_max": 1500,
         "bank_channel": False,
     },
@@ -157,7 +157,8 @@ def main():
     parser.add_argument("--level", required=True, choices=TARGETS)
     parser.add_argument("--def", dest="def_path", required=True, help="placed layout")
     parser.add_argument("--floorplan-def", help="layout at the floorplan, for the start utilization")
-    parser.add_argument("--netlist", help="stitched netlist, for the scan chains")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="stitched netlist, for the scan chains, then those of the blocks it holds")
     parser.add_argument("--top", default=None, help="top module of the netlist")
     parser.add_argument("--flow", required=True, help="folder of the level's layout scripts")
     parser.add_argument("--lef", action="append", default=[])
@@ -269,11 +270,11 @@ def main():
           f"{len(scan_flops)} scan flops fit {targets['chains']} chains of {targets['chain_max']}")
     if arguments.netlist:
         tracer = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_chains.py")
-        result = subprocess.run([sys.executable, tracer, arguments.netlist, "--top", arguments.top,
+        result = subprocess.run([sys.executable, tracer, *arguments.netlist, "--top", arguments.top,
                                  "--chains", str(targets["chains"]),
                                  "--max-length", str(targets["chain_max"])], capture_output=True, text=True)
         print(result.stdout.rstrip())
-        check(result.returncode == 0, f"scan chains traced in {arguments.netlist}")
+        check(result.returncode == 0, f"scan chains traced in {' '.join(arguments.netlist)}")
     else:
         check(False, "scan chains: no stitched netlist given")
     print(f"note  {len(plain_flops)} flops without scan (asynchronous-reset write pointers are expected)")
