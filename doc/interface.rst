@@ -32,7 +32,9 @@ tile clock, and every forwarded clock toggles on every edge. ``test_mode`` is
 static in operation and 0 in ``func``.
 
 Scan chains are stitched after placement. In the RTL, ``scan_out`` is driven
-low and ``scan_in`` and ``scan_en`` are unused. Chain ``2n`` and ``2n+1`` belong
+low and ``scan_in`` and ``scan_en`` are unused. In the netlist, each ``scan_out``
+shows the last register of its chain, and its value outside ``shift`` is not
+defined. Chain ``2n`` and ``2n+1`` belong
 to tile index ``n``, and chains 16 to 23 to the spine.
 
 Stream ports
