@@ -58,7 +58,7 @@ foreach port [get_ports *_tx_clk] {
 }
 
 # receive clocks against the others
-# The tile's views time each side's inputs against the receive clocks of every side and against the tile clock, which the switch never selects together. No path of this level crosses between a receive clock and another clock, so every such pair is bounded at one period and not held.
+# The tile's views time each side's inputs against the receive clocks of every side and against the tile clock, which the switch never selects together. No path of this level crosses between a receive clock and another clock, so every such pair is bounded at the cluster's ceiling of 1.0 ns and not held.
 set receive_clocks [get_clocks *_rx_clk]
 foreach clock [concat [get_clocks clk_cluster] $receive_clocks] {
   set others {}
@@ -67,7 +67,7 @@ foreach clock [concat [get_clocks clk_cluster] $receive_clocks] {
       lappend others $other
     }
   }
-  set_max_delay 1250 -ignore_clock_latency -from $clock -to $others
+  set_max_delay 1000 -ignore_clock_latency -from $clock -to $others
   set_false_path -hold -from $clock -to $others
 }
 

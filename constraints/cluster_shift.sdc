@@ -31,10 +31,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
 
-# every port
+# every port but the link inputs
 set cluster [at_mean_arrival clk_cluster]
-set_input_delay {*}$cluster -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$cluster -min 0 [all_inputs -no_clocks]
+set link_inputs [get_ports {*_rx_data* *_rx_valid}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $link_inputs $port] < 0} {
+    lappend inputs $port
+  }
+}
+set_input_delay {*}$cluster -max 2000 $inputs
+set_input_delay {*}$cluster -min 0 $inputs
 set data_outputs {}
 foreach port [all_outputs] {
   if {![string match *_tx_clk [get_name $port]]} {
@@ -45,5 +52,6 @@ set_output_delay {*}$cluster -max 2000 $data_outputs
 set_output_delay {*}$cluster -min 0 $data_outputs
 
 # link inputs
-# In shift the link data and valid inputs reach only the tiles' receive FIFOs and the data pins of registers that load their scan inputs. The tiles' views time them against the tile clock, which arrives a tile's insertion delay after the spine's mean, so their hold into the tiles is not checked here.
-set_false_path -hold -from [get_ports {*_rx_data* *_rx_valid}]
+# In shift the link data and valid inputs reach only the tiles' receive FIFOs and the data pins of registers that load their scan inputs, so they are taken as asynchronous there. The tiles' views would time them against the tile clock, which arrives a tile's insertion delay after the spine's mean.
+set_max_delay 1000 -ignore_clock_latency -from $link_inputs
+set_false_path -hold -from $link_inputs
