@@ -1,0 +1,65 @@
+First whole sign-off of the cluster
+===================================
+
+The routed cluster of the record *Cluster scan, clock trees and routing* was signed off whole, with
+the tile by its routed views and GDS, in both modes at SS, TT and FF. The configuration was a copy
+of the cluster's with the feed points included and the lockup latches allowed. The run took 80
+minutes, and the machine never used more than 21 GB of its 48 GB.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cluster (not signed off): 18 passed; failed: gatesim, crossings, power, ir, drc, lvs,
+   slack, clocks, sdc, constrained, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Layout, function and timing in func pass: placement, macros, grid, routing (no router violation),
+electrical, parasitics, corners, exceptions, bench, coverage, mutants, equiv and rtl.
+
+==================  ==========  ==========  ==========  ==========
+slack (ns)          setup SS    hold SS     hold TT     hold FF
+==================  ==========  ==========  ==========  ==========
+func                +0.018      +0.014      +0.009      +0.007
+shift               +1.967      -0.031      -0.019      -0.010
+==================  ==========  ==========  ==========  ==========
+
+Causes
+------
+
+The GDS had the four mirrored east tiles about the wrong origin, because the stream script gave
+the tile's abstract by a relative path, which the reader looked for beside the DEF and skipped with
+a warning. With absolute paths a separate run of the decks passed lvs (7 of 7 items). Its drc
+leaves one judged rule, M4.W.3, with 873 markers inside the tiles' own layout, on the M4 pads of
+the tile grid's two-cut V4 arrays (96 nm, an even multiple of the 24 nm width). The deck ran on
+194 of the die's 968 windows.
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 873 of 'M4 vertical width may not be an even integer multiple of its minimum
+   width' at (196.32, 6.19) in dspc_cluster, (196.10, 6.19) in dspc_cluster ...
+
+Every netlist run of the bench stopped at its check that scan_out stays low out of reset, which
+holds for the RTL only. The workload therefore gave no activity, and power and ir could not run.
+The bench has since dropped that check.
+
+In shift, 105 pass-through inputs miss hold into the first northbound station by up to 31 ps at
+SS. The shift stage met them by 10 ps in its estimate, and the func repairs and routing after it
+took that back. Port skew fails on clk_fabric in func (73 ps at SS against 50 ps), between the
+stream registers at the south end and the stations. Two constraint faults were mended after the
+run: the receive-clock pairs were bounded at 1.25 ns against the ceiling of 1.0 ns (sdc), and the
+link inputs in shift were timed for setup with hold cut (constrained, 792 ports), which are now
+bounded as asynchronous instead.
+
+The configuration has no [[crossing]] entry yet (1,395 crossings), the tile's GDS has no run of its
+own that judged it (levels), and runs/signoff.csv has no cluster row (record).
+
+=========================  ==========================  ===========================
+check                      whole run                   after the run
+=========================  ==========================  ===========================
+lvs                        GDS cells differ (8 tiles)  pass, separate run
+drc                        GDS cells differ            M4.W.3 in the tiles, 873
+gatesim, power, ir         scan_out check stops runs   bench mended, not rerun
+sdc, constrained           1.25 ns bound, port_hold    constraints mended, not rerun
+=========================  ==========================  ===========================
+
+Figures: 58,857 standard cells (7,654 um2, 57.2% utilization with the tiles), 769,831 um of wire on
+M2 to M7, mean clock arrival 0.671 ns (clk_cluster) and 0.378 ns (clk_fabric) at SS, clock slew
+54.8 ps, 985 words per thousand cycles on the stream.
