@@ -48,6 +48,18 @@ run: the receive-clock pairs were bounded at 1.25 ns against the ceiling of 1.0 
 link inputs in shift were timed for setup with hold cut (constrained, 792 ports), which are now
 bounded as asynchronous instead.
 
+With the mended bench, a run of power and ir alone (``--only power,ir``) passed power at 33.6 mW
+and failed ir. Both rails drop most at the outbound 64x64 buffer, whose 2.0 mW enter at its own
+pins through the few M4 to M5 vias of its macro grid. VSS drops over 2% on 52 more cells at the
+south edge beside it, where the nearest VSS bump stands 46 um away, since the VSS bumps start 50 um
+from the edge. The tiles add no current here, because the tile has no workload run of its own, so
+the drop with them will be larger.
+
+.. code-block:: text
+
+   fail drop/VDD: 2.6244 % (at most 2), 18.4 mV at u_gateway.u_outbound_buffer.u_storage.u_macro (152.46, 20.928)
+   fail drop/VSS: 3.1839 % (at most 2), 22.3 mV at u_gateway.u_outbound_buffer.u_storage.u_macro (152.46, 20.928)
+
 The configuration has no [[crossing]] entry yet (1,395 crossings), the tile's GDS has no run of its
 own that judged it (levels), and runs/signoff.csv has no cluster row (record).
 
@@ -56,7 +68,8 @@ check                      whole run                   after the run
 =========================  ==========================  ===========================
 lvs                        GDS cells differ (8 tiles)  pass, separate run
 drc                        GDS cells differ            M4.W.3 in the tiles, 873
-gatesim, power, ir         scan_out check stops runs   bench mended, not rerun
+gatesim                    scan_out check stops runs   bench mended, not rerun
+power, ir                  no workload activity        33.6 mW, ir 2.62% / 3.18%
 sdc, constrained           1.25 ns bound, port_hold    constraints mended, not rerun
 =========================  ==========================  ===========================
 
