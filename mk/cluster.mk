@@ -56,11 +56,8 @@ build/cluster/final.gds: build/cluster/final.def flow/cluster/gds.py $(TILE_GDS)
 	  $(foreach lef,$(KIT_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF),--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS),--gds $(gds)) --block $(TILE_GDS) --allow-empty 'fake*' --out $@ > build/cluster/gds.log 2>&1
 
-# spine and tile chains, traced through the tile's netlist
+# the tile's netlist, through which the floorplan check traces the tiles' chains
 TILE_NETLIST ?= build/tile/final.v
-
-cluster-chains: build/cluster/place.odb
-	python3 scripts/scan_chains.py build/cluster/place.v $(TILE_NETLIST) --top $(cluster_TOP) --chains 24
 
 # layout picture
 build/cluster/placed.png: build/cluster/place.odb flow/cluster/picture.tcl
@@ -78,7 +75,7 @@ build/cluster/routed.png: build/cluster/final.def flow/cluster/picture.tcl
 doc/images/cluster_routed.png: build/cluster/routed.png
 	convert $< -resize 365x731 -strip $@
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-repair cluster-shift cluster-route cluster-final cluster-picture cluster-early cluster-targets cluster-chains
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-repair cluster-shift cluster-route cluster-final cluster-picture cluster-early cluster-targets
 cluster-synth: build/cluster/synth.v
 cluster-floorplan: build/cluster/floorplan.odb
 cluster-place: build/cluster/place.odb
@@ -94,4 +91,4 @@ cluster-early: build/cluster/place.odb
 
 cluster-targets: build/cluster/place.odb
 	python3 scripts/check_floorplan.py --level cluster --def build/cluster/place.def \
-	  --floorplan-def build/cluster/floorplan.def --netlist build/cluster/place.v --flow flow/cluster
+	  --floorplan-def build/cluster/floorplan.def --netlist build/cluster/place.v --netlist $(TILE_NETLIST) --flow flow/cluster
