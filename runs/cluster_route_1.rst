@@ -18,8 +18,8 @@ the same index.
    lockup latches: 9
 
 Traced through the tile's routed netlist, all 24 chains reach their scan outputs and every scan
-flop is on one chain (``make cluster-chains``). The floorplan check still fails its chain item,
-because it traces chains 0 to 7 of the cluster's netlist alone, and those are the tiles' chains.
+flop (25,602 with the tiles') is on one chain, and the floorplan check (``make cluster-targets``)
+passes every target.
 
 Receive clocks against the others
 ---------------------------------
