@@ -13,6 +13,7 @@ tile_SDC := constraints/tile_func.sdc
 tile_PARAMETERS :=
 tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/scan_swap.tcl
 tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
+tile_cts_SCRIPTS := tools/clock_tree.tcl flow/tile/cts.tcl
 tile_views_SCRIPTS := flow/tile/views.tcl
 
 $(eval $(call level_synthesis,tile))

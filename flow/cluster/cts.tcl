@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
 # The dividers' outputs and the gateway's forwarded clocks each drive one tile clock pin, and the tree
 # balances them with the insertion delay of the tile's views. The clock muxes are not copied, so that
 # each stays a single root beside its own clock's source.
-clock_tree_synthesis -max_skew 30 -apply_ndr none -no_gate_clones
+source tools/clock_tree.tcl
+clock_tree_synthesis {*}$clock_tree_options(cluster) -apply_ndr none
 
 # clock port buffers
 # A receive clock that only crosses the ring into its tile, and a forwarded clock that leaves a tile for

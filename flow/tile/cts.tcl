@@ -24,7 +24,8 @@ foreach pin $memory_pins {
 }
 puts "memory clock pins off the tree: [llength $memory_pins]"
 
-clock_tree_synthesis -max_skew 25 -apply_ndr none
+source tools/clock_tree.tcl
+clock_tree_synthesis {*}$clock_tree_options(tile) -apply_ndr none
 
 # clock port buffers
 # The tree gives no buffer to a receive clock that feeds only its switch mux.
