@@ -1,4 +1,4 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -41,3 +41,56 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement, in the tiles and in the spine"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gateway.u_inbound_buffer.read_gray", "u_gateway.u_inbound_buffer.read_live", "u_gateway.u_inbound_buffer.write_gray", "u_gateway.u_inbound_buffer.write_live", "u_gateway.u_outbound_buffer.read_gray", "u_gateway.u_outbound_buffer.read_live", "u_gateway.u_outbound_buffer.write_gray", "u_gateway.u_outbound_buffer.write_live"]
+reason = "Gray pointers and live flags of the two-clock stream buffers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_gateway.u_fabric_reset_sync.stage_1"]
+reason = "the fabric reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cluster_n"]
+to = ["u_gateway.u_cluster_reset.u_request_sync.stage_1", "u_gateway.u_cluster_reset_sync.stage_1"]
+reason = "the cluster reset request is synchronized in the cluster and fabric domains"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tile_e*.spine_net*_tx_valid", "u_tile_e*.spine_net*_tx_data", "u_tile_w*.spine_net*_tx_valid", "u_tile_w*.spine_net*_tx_data", "u_tile_w*.north_net*_tx_valid", "u_tile_w*.north_net*_tx_data", "u_tile_w*.south_net*_tx_valid", "u_tile_w*.south_net*_tx_data", "u_tile_e*.north_net*_tx_valid", "u_tile_e*.north_net*_tx_data", "u_tile_e*.south_net*_tx_valid", "u_tile_e*.south_net*_tx_data"]
+to = ["u_tile_w*.spine_net*_rx_valid", "u_tile_w*.spine_net*_rx_data", "u_tile_e*.spine_net*_rx_valid", "u_tile_e*.spine_net*_rx_data", "u_tile_w*.south_net*_rx_valid", "u_tile_w*.south_net*_rx_data", "u_tile_w*.north_net*_rx_valid", "u_tile_w*.north_net*_rx_data", "u_tile_e*.south_net*_rx_valid", "u_tile_e*.south_net*_rx_data", "u_tile_e*.north_net*_rx_valid", "u_tile_e*.north_net*_rx_data"]
+reason = "between tiles, data and valid travel with the forwarded clock that writes them into the receiving FIFO, and the link budgets time them against it at the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["u_gateway.g_link[*].u_transmitter.tx_valid"]
+to = ["u_tile_e*.spine_net*_rx_valid", "u_tile_w*.spine_net*_rx_valid"]
+reason = "from the gateway, data and valid travel with the forwarded clock that writes them into the receiving FIFO, and the link budgets time them against it at the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["u_gateway.g_link[*].u_transmitter.tx_data"]
+to = ["u_tile_e*.spine_net*_rx_data", "u_tile_w*.spine_net*_rx_data"]
+reason = "from the gateway, data and valid travel with the forwarded clock that writes them into the receiving FIFO, and the link budgets time them against it at the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["west*_net*_tx_full", "east*_net*_tx_full", "north*_net*_tx_full", "south*_net*_tx_full"]
+to = ["u_tile_*.outer_net*_tx_full", "u_tile_*.north_net*_tx_full", "u_tile_*.south_net*_tx_full"]
+reason = "full from a neighbouring cluster is asynchronous and lands in the tile's own two-flop synchronizer, judged at the tile level"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_e*.scan_in", "u_tile_w*.scan_in"]
+reason = "scan inputs stay still in func and are used only in shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a spine scan chain passes from one clock tree to another"
