@@ -106,8 +106,22 @@ tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
 	signoff run signoff/tile.toml -j 4
 
 # every level to GDS and through sign-off, with the project's own checks
-.PHONY: signoff tile-signoff
-signoff: tile-signoff tile-targets tile-prove
+# Each step runs even when an earlier one fails, and any failure fails the target.
+SIGNOFF_TARGETS := tile-signoff tile-targets tile-prove cluster-signoff cluster-targets \
+  flat-timing targets ir-sum four-state scan-shift-routed
+
+.PHONY: signoff tile-signoff cluster-signoff
+signoff:
+	@status=0; for target in $(SIGNOFF_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# scan shift through every chain of the routed netlists
+.PHONY: scan-shift-routed
+scan-shift-routed: build/tile/final.v build/cluster/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tile SCAN_NETLIST_tile=build/tile/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=cluster SCAN_NETLIST_cluster="build/cluster/final.v build/tile/final.v"
+
+cluster-signoff: build/cluster/final.def build/cluster/final.gds build/cluster/synth.v
+	signoff run signoff/cluster.toml -j 4
 
 tile_CLOCKS := clk $(foreach side,north south spine outer,$(foreach network,1 2,$(side)_net$(network)_rx_clk))
 
@@ -120,18 +134,24 @@ tile-targets: build/tile/place.odb
 	  --floorplan-def build/tile/floorplan.def --netlist build/tile/place.v --flow flow/tile
 
 # continuous integration
+# The function checks run beside the flow, each group on four cores, and write to folders of
+# their own so that a whole sign-off's reports are kept.
 .PHONY: ci tile-function cluster-function
 tile-function:
-	signoff run signoff/tile.toml --only lock,design,bench
+	signoff run signoff/tile.toml --only lock,design,bench -j 4 --out build/signoff/ci_tile
 
 cluster-function:
-	signoff run signoff/cluster.toml --only lock,design,bench
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_cluster
 
-CI_TARGETS := tile-function cluster-function tile-place tile-early tile-targets tile-prove cluster-early
+CI_FUNCTION_TARGETS := tile-function cluster-function
+CI_FLOW_TARGETS := tile-place tile-early tile-targets tile-prove cluster-early
 
-# every check runs, and any failure fails the run
 ci:
-	@status=0; for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+	@mkdir -p build
+	@{ status=0; for target in $(CI_FUNCTION_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	  exit $$status; } > build/ci_function.log 2>&1 & function=$$!; \
+	status=0; for target in $(CI_FLOW_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	wait $$function || status=1; cat build/ci_function.log; exit $$status
 
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
