@@ -22,3 +22,9 @@ four-state:
 		fi; \
 		grep '^dspc_reset_x_tb: passed' $$log | sed "s/^/seed $$seed: /"; \
 	done
+
+# the same run on the routed netlists, with the cell models that the scan shift writes
+.PHONY: four-state-routed
+four-state-routed: scan-shift-routed
+	$(MAKE) --no-print-directory four-state FOUR_STATE_BUILD=$(FOUR_STATE_BUILD)/routed FOUR_STATE_OPTIONS=-nospecify \
+	  FOUR_STATE_FILES="build/scan/cells.v $(sort $(wildcard models/fake*.sv)) build/scan/cluster/netlist/build_cluster_final.v build/scan/cluster/netlist/build_tile_final.v"
