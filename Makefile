@@ -108,7 +108,7 @@ tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
 # every level to GDS and through sign-off, with the project's own checks
 # Each step runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_TARGETS := tile-signoff tile-targets tile-prove cluster-signoff cluster-targets \
-  flat-timing targets ir-sum four-state scan-shift-routed
+  flat-timing targets ir-sum four-state scan-shift-routed four-state-routed
 
 .PHONY: signoff tile-signoff cluster-signoff
 signoff:

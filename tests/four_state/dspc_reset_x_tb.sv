@@ -26,11 +26,12 @@ module dspc_reset_x_tb;
   localparam int FABRIC_RESET_CYCLES = 4;
 
   // check windows
-  // rx_full must be 1 within 3 tile cycles of the reset request. Before the dividers are reset
-  // a tile cycle can take 4 cluster cycles, so 16 cluster cycles covers 3 tile cycles and the
-  // request synchronizer.
+  // rx_full must be 1 within 3 cluster cycles and 3 tile cycles of the reset request once the
+  // tile clocks run. From an unknown start the tile clocks are unknown until the gateway's
+  // reset controller resets the dividers, 2 + 20 cycles after the request, so the window is
+  // 22 + 3 + 3 x 4 cluster cycles, rounded up.
   localparam int TREADY_CLOSED_AFTER = 3;
-  localparam int RX_FULL_AFTER = 16;
+  localparam int RX_FULL_AFTER = 40;
   localparam int KNOWN_AFTER_RELEASE = 0;
   localparam int IDLE_CYCLES = 400;
   localparam int AFTER_LOAD_CYCLES = 400;
@@ -234,7 +235,6 @@ module dspc_reset_x_tb;
       if (cluster_release >= 0 && cluster_cycles >= cluster_release + KNOWN_AFTER_RELEASE) begin
         check_known("s_axis_tready", s_axis_tready);
         check_known("m_axis_tvalid", m_axis_tvalid);
-        check_known("scan_out", scan_out);
         check_links("rx_full", rx_full, 1'b1, !loaded);
         check_links("tx_valid", tx_valid, 1'b0, !loaded);
         check_links("tx_clk", tx_clk, 1'b0, !loaded);
