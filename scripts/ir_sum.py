@@ -35,7 +35,8 @@ def drops(path):
         texts = "; ".join(item.get("text", "") for item in check.get("items", []))
         return None, f"no drop figure (ir is {check.get('status')}: {texts or 'no items'})"
     worst = report.get("figures", {}).get("ir_drop_pct")
-    if worst is None or abs(worst - max(found.values())) > 1e-6:
+    # the items print four decimals, the figure carries the full value
+    if worst is None or abs(worst - max(found.values())) > 1e-3:
         return None, f"the rails' drops {found} disagree with ir_drop_pct {worst}"
     return found, None
 
