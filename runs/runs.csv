@@ -10,3 +10,8 @@ tile_signoff_1,6b35044,sign-off,26.1,0,-71.9,0,0,3785,15562
 tile_signoff_2,d514d82,sign-off,26.0,0,7.8,0,0,3805,15720
 tile_route_2,7390454,routing,14.4,0,-223.9,0,0,3832,15720
 tile_signoff_3,7390454,sign-off,26.0,0,7.8,0,0,3805,15720
+cluster_place_4,59b1b52,placement,-71.3,,-13.0,0,,,43000
+cluster_route_1,b1ace4b,routing,-5.2,,9.3,0,0,8122,58857
+cluster_signoff_1,9da0e02,sign-off,17.5,0,-30.7,0,873,8122,58857
+tile_signoff_4,a214698,sign-off,13.1,0,6.3,0,0,3773,15576
+tile_signoff_5,09f60b1,sign-off,28.2,0,7.2,0,0,3801,15913
