@@ -239,7 +239,7 @@ module tb_spine;
     end
   end
 
-  // helpers
+  // beat builders and checks
   function automatic logic [63:0] beat(input logic [3:0] kind, input int tile, input logic [7:0] address, input logic [31:0] word);
     return {kind, 12'd0, address, 5'd0, 3'(tile), word};
   endfunction
