@@ -6,7 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TRACER = ROOT / "scripts" / "scan_chains.py"
-CASES = Path(__file__).resolve().parent / "cases"
+CASES = Path(__file__).resolve().parents[1] / "cases" / "scan"
 
 
 def trace(netlist, *options):
