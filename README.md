@@ -24,8 +24,8 @@ stated. The memory macros have typical views only, so figures that rest on them 
 |---|---|---|---|
 | function | testbench passes | 12 of 12 runs, cluster and every tile copy | tile_signoff_5, 09f60b1 |
 | sustained stream | at least 500 words per 1,000 cycles | 985 | tile_signoff_5, 09f60b1 |
-| mutants | 26 of 30 caught, 14 of 20 in control | 26 of 30 and 18 of 20 (seed 1), 29 of 30 and 20 of 20 (seed 2) | cluster_mutants_3 and _4, 4fcf82f |
-| coverage | 90% of lines and branches | passes at both levels | tile_signoff_5; cluster_coverage_1 |
+| mutants | 26 of 30 caught, 14 of 20 in control | 26 of 30 and 18 of 20 (seed 1); 29 of 30 and 20 of 20 with seed 2 before the scan_out check was dropped | CI run, ea62871 (16.5 minutes); seed 2 at 4fcf82f |
+| coverage | 90% of lines and branches | passes at both levels | tile_signoff_5; CI run, ea62871 |
 | cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +28.2 ps, hold +7.2 ps, both modes, SS, TT, FF | tile_signoff_5, 09f60b1 |
 | cluster clock, top | as above, fabric clock 1.0 GHz | func: setup +17.5 ps, hold +6.7 ps; shift: hold -30.7 ps on 105 bus inputs | cluster_signoff_1, 9da0e02 |
 | flat timing, 8 placements | every mode and corner, ports within budget | func meets; 8 network-2 input rows up to 70 ps outside the tile budget; shift hold -9 ps | checks_2 |
