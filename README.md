@@ -22,7 +22,7 @@ stated. The memory macros have typical views only, so figures that rest on them 
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| function | testbench passes | 12 of 12 runs, cluster and every tile copy | tile_signoff_5, 09f60b1 |
+| function | testbench passes, RTL and netlists | 12 of 12 runs, cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_5, 09f60b1; cluster_gatesim_2, ea62871 |
 | sustained stream | at least 500 words per 1,000 cycles | 985 | tile_signoff_5, 09f60b1 |
 | mutants | 26 of 30 caught, 14 of 20 in control | 26 of 30 and 18 of 20 (seed 1); 29 of 30 and 20 of 20 with seed 2 before the scan_out check was dropped | CI run, ea62871 (16.5 minutes); seed 2 at 4fcf82f |
 | coverage | 90% of lines and branches | passes at both levels | tile_signoff_5; CI run, ea62871 |
