@@ -76,3 +76,9 @@ sdc, constrained           1.25 ns bound, port_hold    constraints mended, not r
 Figures: 58,857 standard cells (7,654 um2, 57.2% utilization with the tiles), 769,831 um of wire on
 M2 to M7, mean clock arrival 0.671 ns (clk_cluster) and 0.378 ns (clk_fabric) at SS, clock slew
 54.8 ps, 985 words per thousand cycles on the stream.
+
+After the run, ``signoff run signoff/cluster.toml --only gatesim,levels`` (run cluster_gatesim_2, commit
+ea62871) passed both checks on the same routed cluster: every bench run on both netlists from three
+random starts and from all ones, and the levels check against the tile's passing run
+tile_signoff_5. The crossing entries added to the configuration pass the crossings check (10 of 10
+items), and the early run in CI passes sdc, constrained and exceptions on the mended constraints.
