@@ -264,25 +264,31 @@ Floorplan
 ==================  ==========================================================================
 item                plan
 ==================  ==========================================================================
-cluster outline     219.6 x 439.0 um, 1:2. A 5 um ring for port buffers, four tile rows with
-                    4 um channels, and a 97.7 um spine
-tile outline        55.944 x 104.22 um at 53% start utilization, from the first synthesis
+cluster outline     200 x 400 um (80,000 um2), 1:2, both sides on the 50 um bump pitch. A 5 um
+                    ring for port buffers, four tile rows with 4 um channels, and a 66.016 um
+                    spine. The core holds 1,481 rows of 0.27 um and 3,703 sites of 0.054 um
+tile outline        61.992 x 94.5 um (5,858 um2), 1,148 sites by 350 rows
 layers              tiles M1 to M5. Top signals M1 to M7, over the tiles on M6 and M7 only. M8
                     and M9 carry the top's supply straps
 supply              one supply (VDD, VSS) fed from the chip's bumps at a 50 um pitch
 ==================  ==========================================================================
 
-The cluster height is 2 x 5 + 4 x 104.22 + 3 x 4 = 439.0 um. The outline keeps the ratio of 1:2,
-so its width is 219.6 um, and the spine takes what the two tile columns and the ring leave:
-219.6 - 2 x (5 + 55.944) = 97.7 um. The planned tile of 80 x 104 um gave 222 x 438 um with a 52
-um spine. The spine's rows are mostly free, which costs area but leaves room for the bus, the
-gateway links, the clock trees and hold repair.
+The height is 2 x 5 + 4 x 94.5 + 3 x 4 = 400 um, and the width is 2 x (5 + 61.992) + 66.016 =
+200 um. Both are whole multiples of the bump pitch, so every copy of the cluster in the chip sees
+the bumps at the same places. The die is not a whole number of rows or sites, and the rows stop
+0.13 um short of the north edge inside the ring, which holds no cells.
+
+The first layout had a 55.944 x 104.22 um tile, and the spine was widened to 97.7 um to keep 1:2
+(219.6 x 439.0 um, 96,400 um2). Its spine was about 19% cells north of the gateway. The tile now
+keeps that area at a height that fits four rows into 400 um, and the spine is sized for its
+tracks and pins.
 
 Tile outline
 ~~~~~~~~~~~~
 
-The outline starts from the planned 24,000 cells, an assumed average cell area of 0.12 um2 for
-an ASAP7 mix with about one register in ten cells, and the five macros.
+The first synthesis gave 11,287 cells (about 2,000 um2 of cells), well under the planned 24,000
+with ``MUL_WIDTH`` at 32. With the five macros the tile starts at 53% utilization in about 5,850
+um2.
 
 =========================  ==================  =====  ===========
 macro                      size (um)           count  area (um2)
@@ -292,53 +298,71 @@ macro                      size (um)           count  area (um2)
 ``fakeregfile_32x46``      6.08 x 16.8         2      204.3
 =========================  ==================  =====  ===========
 
-Cells take 24,000 x 0.12 = 2,880 um2 and macros 1,609 um2, so 4,489 um2 at 53% needs 8,470
-um2. The height is set by the outer edge, where the instruction memory (42 um) and the data banks
-(42 um) stand one above the other with about 20 um between and around them for the outer link
-pins and the macro halos. A height of 104 um then gives a width of 81 um, and 80 x 104 um
-(8,320 um2) starts at 54%. These figures are an estimate. The first synthesis gave 11,359 cells
-at 0.14 um2 each, and the tile was resized to 55.944 x 104.22 um with the height unchanged.
+The height follows from the cluster: (400 - 2 x 5 - 3 x 4) / 4 = 94.5 um, exactly 350 rows. The
+width is then 5,858 / 94.5 = 62 um, rounded to 1,148 sites. Stacking the instruction memory
+above the data banks on the outer edge (84 um of the 92.3 um core) would leave 8.3 um for the
+280 outer link pins, which need 26.9 um at one pin every 96 nm, so the three memories stand in
+one row along the south edge instead.
 
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-Macros are placed N or MY only, with their pins facing the logic that uses them. The instruction
-memory stands on the outer edge in the north half, next to fetch. The two data banks stand side by
-side in the south half, the outer one on the outer edge, facing each other across a
-placement-blocked pin channel, next to the memory stage. The outer link pins pass between the
-instruction memory and the banks at mid-height. The two FIFO
-register files stand near the spine edge beside the switch.
+Macros are placed N or MY only, with their pins facing the logic that uses them. Along the south
+edge, from the outer edge inwards, stand the outer data bank (MY), a placement-blocked pin
+channel of 6.05 um, the inner bank (N) and the instruction memory (MY, pins facing east to
+fetch), about 41 um together. The two FIFO register files stand at the spine edge beside the
+switch, network 1 above the spine pins and network 2 below. The logic fills the north half and
+the strip east of the memories.
 
-Link pins lie on their own side, with each link's clock pin centred in its data pins. A north pin
-stands at the same x as the matching south pin, so vertical hops are straight. Clock, reset,
-``load``, ``loading``, ``halted`` and the scan ports are on the spine edge. Mirroring reverses
-the pin order along the north and south edges but keeps the y order on the spine edge.
+Link pins lie on their own side, with each link's clock pin centred in its data pins. The outer
+pins (26.9 um) are centred on the 50 um of outer edge north of the memories. The north and south
+rows (280 pins at 0.192 um, 53.8 um) are centred on the core, and a north pin stands at the same
+x as the matching south pin, so vertical hops are straight. The south row's wires cross the
+memories on M5, which the memories leave free. Clock, reset, ``load``, ``loading``, ``halted``
+and the scan ports are on the spine edge between the network-2 and network-1 pins. Mirroring
+reverses the pin order along the north and south edges but keeps the y order on the spine edge.
 
 Spine
 ~~~~~
 
-From south to north the spine holds the gateway with both 64x64 buffers and the eight receive
-FIFOs, the dividers beside each tile's clock pin, the bus stations at a quarter and three
-quarters of the height, and the cross-spine network-1 links at each tile row.
+Each gateway link (its transmitter with output register and clock gate, its holding register
+and load state, its ``full`` synchronizer and its 16-word receive FIFO) stands in a 16 um strip
+along its tile's spine edge, below that tile's divider and beside its network-2 pins, as a
+cross-spine hop does. The link's ``full`` loop is then the same short loop as a tile-to-tile hop,
+and no register is added inside it. The wires between the rows and the dispatch are
+``clk_cluster`` paths of at most about 330 um (row 3), one cycle each way. The dispatch, the
+arbiter, the reset and stream logic and both 64x64 buffers stand at the south end between the
+strips of row 0, beside the stream ports. Each divider stands in a 10 x 8 um box beside its
+tile's clock pin. The bus stations stand in the middle of the spine, southbound in the west half
+and northbound in the east half, at a quarter and three quarters of the height (y = 100 and 300
+um, in the channels between rows).
 
-At its south end the spine's vertical tracks carry the pass-through bus (576 wires) and six
-gateway links to rows 1 to 3 (420 wires). M5 at a 48 nm pitch gives 2,035 tracks over 97.7 um
-and M7 at 64 nm gives 1,526, about 3,560 together, so the 996 wires use under a third. The bus may also
-use M7 over the tile columns next to the spine.
+At the south end the spine's vertical tracks carry the pass-through bus (576 wires) and the
+gateway's wires to the rows: the dispatched word and its strobes (about 100 wires, shared by the
+eight links) and each link's received word, status word and strobes (about 66 wires a link, 530
+in all). M5 at a 48 nm pitch gives 1,375 tracks over 66 um and M7 at 64 nm gives 1,031, about
+2,200 after the supply straps, against about 1,200 wires. The south edge takes about 760 pins
+(bus 576, stream 134, scan 50, clocks and resets 4) against about 1,200 slots at two tracks a pin
+on M5 and M7.
 
 Pass-through stations
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each direction of the bus has two stations, the first a quarter of the height from its entry
-edge and the second a quarter from its exit edge. The run from a pin to its station is then 110
-um, within the 0.5 ns left outside the cluster at each end, and the run between stations is 219
-um within one fabric cycle. The bus takes three fabric cycles edge to edge.
+edge and the second a quarter from its exit edge. The run from a pin to its station is then 100
+um (about 80 ps with repeaters), within the 0.5 ns left outside the cluster at each end, and the
+run between stations is 200 um (about 120 ps) within one fabric cycle. The bus takes three fabric
+cycles edge to edge.
 
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
 Each rail is fed from the chip's bumps at a 50 um pitch. A bump's 16 um pad lands on the M9
-straps beneath it, and those crossings are the cluster's feed points. Tiles connect at their M5
+straps beneath it, and those crossings are the cluster's feed points. The bump phase is a
+hand-off assumption: VDD bumps stand at 12.5 + 50i um and VSS bumps at 37.5 + 50i um from the
+cluster's south-west corner in both x and y, so no bump row or column falls on an edge and each
+rail has 32 whole pads over the cluster. M5 straps at 1.08 um and M4 to M5 vias to every rail
+cross both 64x64 buffers, whose 2.0 mW each enter at their M4 rails. Tiles connect at their M5
 straps. The 3% static drop is shared 1.0% to the tile and 2.0% to the cluster, because the two
 levels' drops add. The cluster's grid carries the current of eight tiles and the spine over the
 whole height, while each tile's grid is short and dense. The drop is analysed with the sustained
@@ -356,7 +380,8 @@ A tile-to-tile hop takes one sender cycle, from the output register through the 
 switch mux into the FIFO. Setup has most of the period. Hold is the risk, because the
 receiver's forwarded-clock path through the switch mux and write-clock buffers is longer than
 its data path. The output register, clock gate and pins of each transmitter are placed together,
-and the gateway's links to row 3 (about 330 um) are routed with data and clock as one bundle.
+and each gateway link's transmitter and receiver stand beside their tile's pins, so no link
+runs along the spine.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

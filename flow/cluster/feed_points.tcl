@@ -1,7 +1,9 @@
 # bump pads, each rail on a 50 um grid, the two grids offset by half a pitch
+# The phase keeps every bump row and column a quarter pitch or more inside the outline, so a 200 x 400 um
+# cluster has 32 whole pads of each rail wherever it is placed on the chip's bump grid.
 set bump_pitch 50.0
 set pad 16.0
-set bump_origin {VDD {25.0 25.0} VSS {50.0 50.0}}
+set bump_origin {VDD {12.5 12.5} VSS {37.5 37.5}}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

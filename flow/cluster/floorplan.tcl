@@ -16,12 +16,14 @@ set tile_height [microns [$tile getHeight]]
 set site_width 0.054
 set row_height 0.270
 
-# the outline keeps the plan's 1:2, so a tile narrower than planned widens the spine beyond its least 52 um
+# the outline is the tiles, their ring and channels and the least spine that carries the bus and the
+# gateway's wires, rounded up to the 50 um bump pitch, so that every copy in the chip sees the same bumps
 set ring 5.0
 set channel 4.0
-set least_spine 52.0
-set height [expr {ceil((2 * $ring + 4 * $tile_height + 3 * $channel) / $row_height) * $row_height}]
-set width [expr {ceil(max(2 * ($ring + $tile_width) + $least_spine, $height / 2) / $site_width) * $site_width}]
+set least_spine 66.0
+set bump_pitch 50.0
+set height [expr {ceil((2 * $ring + 4 * $tile_height + 3 * $channel) / $bump_pitch - 1e-6) * $bump_pitch}]
+set width [expr {ceil((2 * ($ring + $tile_width) + $least_spine) / $bump_pitch - 1e-6) * $bump_pitch}]
 puts "cluster outline [format %.3f $width] x [format %.3f $height] um, tile $tile_width x $tile_height um"
 
 initialize_floorplan -site $site_name -die_area "0 0 $width $height" -core_area "0 0 $width $height"
@@ -46,12 +48,14 @@ set spine_right [lindex [box_of u_tile_e0] 0]
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
 
 # stream buffers
-# both 64x64 buffers stand against the tiles at the south end of the spine with their pins facing inwards, so that the gateway lies between them.
+# both 64x64 buffers stand at the south end of the spine, inside the strips that the gateway links of
+# row 0 take along the tiles, with their pins facing inwards, so that the dispatch lies between them.
+set link_width 16.0
 set buffers [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? [$inst getName] : [continue]}}]]
 set buffer_width [microns [[$db findMaster fakeregfile_64x64] getWidth]]
 set buffer_y [expr {$ring + 2.0}]
-place_macro -macro_name [lindex $buffers 0] -location [list [expr {$spine_left + 2.0}] $buffer_y] -orientation MY
-place_macro -macro_name [lindex $buffers 1] -location [list [expr {$spine_right - 2.0 - $buffer_width}] $buffer_y] -orientation R0
+place_macro -macro_name [lindex $buffers 0] -location [list [expr {$spine_left + $link_width + 1.0}] $buffer_y] -orientation MY
+place_macro -macro_name [lindex $buffers 1] -location [list [expr {$spine_right - $link_width - 1.0 - $buffer_width}] $buffer_y] -orientation R0
 
 source flow/cluster/scan_swap.tcl
 
@@ -115,6 +119,9 @@ foreach {name port} {station_south_first pass_south_in station_south_second pass
 }
 dict set seeds gateway [regexp -inline {^[^./]+} [lindex $buffers 0]]
 
+# each gateway link (transmitter, holding register, full synchronizer and receive FIFO) stands beside its tile
+set link_tiles {u_tile_w0 u_tile_w1 u_tile_w2 u_tile_w3 u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3}
+
 # members, the named cells of each seed and then the unnamed cells that connect to one region alone
 # synthesis names registers by their module but not all of the logic between them, so that logic follows its registers here. Nets of more than 32 pins (clocks, resets, enables) are passed over.
 set owner {}
@@ -123,6 +130,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set prefix [top_instance $inst]
   set name [lindex [dict keys [dict filter $seeds value $prefix]] 0]
+  if {$name eq "gateway" && [regexp {^u_gateway.g_link\[([0-7])\]} [string map {\\ {}} [$inst getName]] -> index]} {
+    set name link_[lindex $link_tiles $index]
+  }
   if {$name ne ""} {
     dict set owner $inst $name
   } elseif {[string index $prefix 0] eq "_"} {
@@ -205,8 +215,7 @@ foreach {name half quarter} {station_south_first west 0.75 station_south_second 
   fence $name [list $box] [dict get $members $name]
 }
 
-# gateway, from the south ring of the spine upwards around the other regions, until it holds its cells at the density below
-# the ring at the south edge stays outside, so the port buffers of the stream and bus pins can sit at their pins.
+# free parts of a box, around the regions already taken
 proc free_boxes {left right bottom top taken} {
   set cuts [list $bottom $top]
   foreach box $taken {
@@ -246,9 +255,35 @@ proc free_boxes {left right bottom top taken} {
   return $boxes
 }
 
+# gateway links, each in a strip along its tile's spine edge below the divider, where the tile's
+# network-2 pins stand, grown downwards until it holds its cells at the density below
+set link_density 0.5
+set buffer_boxes [lmap name $buffers {box_of $name}]
+foreach tile $link_tiles {
+  set inst [$block findInst $tile]
+  set pin [[$inst findITerm clk] getBBox]
+  set top [expr {[microns [expr {([$pin yMin] + [$pin yMax]) / 2}]] - $divider_height / 2}]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 $spine_left
+    set x1 [expr {$spine_left + $link_width}]
+  } else {
+    set x0 [expr {$spine_right - $link_width}]
+    set x1 $spine_right
+  }
+  set link_members [dict get $members link_$tile]
+  set bottom [expr {$top - 1.0}]
+  while {[box_area [free_boxes $x0 $x1 $bottom $top [concat $taken $buffer_boxes]]] * $link_density < [cell_area $link_members]} {
+    set bottom [expr {$bottom - 1.0}]
+  }
+  set boxes [free_boxes $x0 $x1 $bottom $top [concat $taken $buffer_boxes]]
+  fence link_$tile $boxes $link_members
+  lappend taken {*}$boxes
+}
+
+# gateway, from the south ring of the spine upwards around the other regions, until it holds its cells at the density below
+# the ring at the south edge stays outside, so the port buffers of the stream and bus pins can sit at their pins.
 set gateway_density 0.55
 set gateway_area [cell_area [dict get $members gateway]]
-set buffer_boxes [lmap name $buffers {box_of $name}]
 set gateway_top [expr {$ring + 10.0}]
 while {[box_area [free_boxes $spine_left $spine_right $ring $gateway_top [concat $taken $buffer_boxes]]] * $gateway_density < $gateway_area} {
   set gateway_top [expr {$gateway_top + 1.0}]

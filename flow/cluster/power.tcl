@@ -27,7 +27,11 @@ define_pdn_grid -name tiles -macro -cells dspc_tile -voltage_domains CORE -halo 
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 # stream buffers
+# Each buffer's 2 mW enters at its M4 rails, so M5 straps at a fifth of the cluster's pitch cross them,
+# with one row of cuts to each rail (two rows make an M4 pad that the deck forbids in an empty outline).
 define_pdn_grid -name buffers -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo 2.0
-add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid buffers -layers {M4 M5} -max_rows 1
+add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen

@@ -7,11 +7,12 @@ read_verilog $::env(BUILD)/synth.v
 link_design $::env(LEVEL_TOP)
 
 # outline
-# 1036 sites by 386 rows, core inset by 18 sites and 4 rows
+# 1148 sites by 350 rows (61.992 x 94.5 um), core inset by 18 sites and 4 rows
+# Four rows of this height and three 4 um channels fill a 400 um cluster inside its 5 um ring.
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {1036 * $site_width}]
-set die_height [expr {386 * $row_height}]
+set die_width [expr {1148 * $site_width}]
+set die_height [expr {350 * $row_height}]
 set core_left [expr {18 * $site_width}]
 set core_bottom [expr {4 * $row_height}]
 set core_right [expr {$die_width - $core_left}]

@@ -19,7 +19,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # memories: their supply pins are M4 stripes under the core's M5 straps
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -halo 1.0
-add_pdn_connect -grid memories -layers {M4 M5}
+# one row of cuts: two rows make a 96 nm M4 pad, which the deck forbids once the memory outline is empty in the GDS
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 
 pdngen
 check_power_grid -net VDD

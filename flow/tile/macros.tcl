@@ -22,21 +22,24 @@ proc macros_of {master} {
 set track_y 0.048
 set bank_channel 6.048
 
-# instruction memory: outer edge, north half, pins facing east
-set imem [macros_of fakeram_256x64]
-set imem_y [snap_down [expr {$core_top - 42.0}] $track_y]
-place_macro -macro_name $imem -location [list $core_left $imem_y] -orientation MY
+# memories in one row along the south edge, which leaves the outer edge north of them to the outer link pins
+set macro_y [snap_up $core_bottom $track_y]
+set macro_height 42.0
 
-# data banks: outer edge, south half, pins facing each other across a channel
+# data banks: outer edge, pins facing each other across a channel
 lassign [macros_of fakeram7_256x32] bank_outer bank_inner
-set bank_y [snap_up $core_bottom $track_y]
 set channel_left [expr {$core_left + 8.36}]
 set channel_right [snap_up [expr {$channel_left + $bank_channel}] $site_width]
-place_macro -macro_name $bank_outer -location [list $core_left $bank_y] -orientation MY
-place_macro -macro_name $bank_inner -location [list $channel_right $bank_y] -orientation R0
+place_macro -macro_name $bank_outer -location [list $core_left $macro_y] -orientation MY
+place_macro -macro_name $bank_inner -location [list $channel_right $macro_y] -orientation R0
 
 # the channel carries both banks' pins and holds no cells
-create_blockage -region [list $channel_left $bank_y $channel_right [expr {$bank_y + 42.0}]]
+create_blockage -region [list $channel_left $macro_y $channel_right [expr {$macro_y + $macro_height}]]
+
+# instruction memory: beside the inner bank, pins facing east to fetch
+set imem [macros_of fakeram_256x64]
+set imem_x [snap_up [expr {$channel_right + 8.36 + 1.08}] $site_width]
+place_macro -macro_name $imem -location [list $imem_x $macro_y] -orientation MY
 
 # link FIFOs: spine edge, network 1 above the spine pins and network 2 below, pins facing west
 set middle [expr {$die_height / 2}]

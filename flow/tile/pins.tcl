@@ -28,21 +28,21 @@ proc place_pin_row {names edge first step} {
 
 # north and south
 # A north pin stands at the x of the south pin that it meets in the tile above: north rx over south
-# tx, north tx over south rx. Both rows start east of the memories.
+# tx, north tx over south rx. Both rows are centred on the core, and the south row's wires cross
+# the memories on M5, which the memories leave free.
 set vertical_pitch 0.192
 set north_names [concat [link_group north_net1 rx] [link_group north_net1 tx] [link_group north_net2 rx] [link_group north_net2 tx]]
 set south_names [concat [link_group south_net1 tx] [link_group south_net1 rx] [link_group south_net2 tx] [link_group south_net2 rx]]
 set row_length [expr {[llength $north_names] * $vertical_pitch}]
-set row_west 25.0
-set row_first [expr {0.012 + [snap [expr {($row_west + $core_right - $row_length) / 2 - 0.012}] 0.048]}]
+set row_first [expr {0.012 + [snap [expr {($core_left + $core_right - $row_length) / 2 - 0.012}] 0.048]}]
 place_pin_row $north_names north $row_first $vertical_pitch
 place_pin_row $south_names south $row_first $vertical_pitch
 
-# outer, between the instruction memory and the data banks
+# outer, centred on the edge north of the memories
 set horizontal_pitch 0.096
 set outer_names [concat [link_group outer_net1 rx] [link_group outer_net1 tx] [link_group outer_net2 rx] [link_group outer_net2 tx]]
 set outer_length [expr {[llength $outer_names] * $horizontal_pitch}]
-set gap_middle [expr {($bank_y + 42.0 + $imem_y) / 2}]
+set gap_middle [expr {($macro_y + $macro_height + $core_top) / 2}]
 place_pin_row $outer_names outer [expr {0.012 + [snap [expr {$gap_middle - $outer_length / 2 - 0.012}] 0.048]}] $horizontal_pitch
 
 # spine, between the FIFOs, with the clock, reset, load and scan pins in the middle
