@@ -126,3 +126,9 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_c
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_cluster] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_cluster]
 set_false_path -hold -from [get_clocks clk_cluster] -to [get_clocks clk_fabric]
+
+# gateway receive FIFOs
+# The write side leaves reset 16 cycles after the read side while the tile's forwarded clock is
+# stopped (the link model's reset case passes with 13), as in the tile's own FIFOs.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_gateway.g_link*write_hold$*}] -to [get_cells {u_gateway.g_link*write_pointer*}]
+set_false_path -hold -from [get_cells {u_gateway.g_link*write_hold$*}] -to [get_cells {u_gateway.g_link*write_pointer*}]

@@ -13,6 +13,15 @@ foreach link $links {
   create_clock -name ${link}_rx_clk -period 1250 [get_ports ${link}_rx_clk]
 }
 
+# The switch takes data and clock from the same direction, with one select register for both
+# muxes, so data that enters with one receive clock is never captured by another. Each receive clock
+# is a group of its own.
+set receive_groups {}
+foreach link $links {
+  lappend receive_groups -group [get_clocks ${link}_rx_clk]
+}
+set_clock_groups -asynchronous -name receive_clocks {*}$receive_groups
+
 # forwarded clocks, clk through each transmitter's clock gate
 foreach link $links {
   create_generated_clock -name ${link}_tx_clk -source [get_ports clk] -divide_by 1 [get_ports ${link}_tx_clk]
@@ -82,3 +91,10 @@ set_false_path -hold -from [get_cells *write_pointer_gray*] -to [get_pins *u_poi
 # The write side leaves reset 16 cycles after the read side while every forwarded clock is stopped.
 set_max_delay 1250 -ignore_clock_latency -from [get_cells *write_hold\$*] -to [get_cells *write_pointer*]
 set_false_path -hold -from [get_cells *write_hold\$*] -to [get_cells *write_pointer*]
+
+# switch selects
+# A select changes only at the end of a 20-cycle quiet period with full shown on every direction,
+# so no forwarded clock runs through the muxes while their select settles. The paths from the select
+# registers into the receive clocks' domains are bounded and not held.
+set_max_delay 1250 -ignore_clock_latency -from [get_cells *u_switch.select*] -to [get_clocks *_rx_clk]
+set_false_path -hold -from [get_cells *u_switch.select*] -to [get_clocks *_rx_clk]
