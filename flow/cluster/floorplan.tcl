@@ -206,8 +206,8 @@ foreach inst [$block getInsts] {
 # the first station of each direction stands a quarter of the height from its entry edge and the second a quarter from its exit edge.
 set station_density 0.5
 foreach {name half quarter} {station_south_first west 0.75 station_south_second west 0.25 station_north_first east 0.25 station_north_second east 0.75} {
-  set x0 [expr {$half eq "west" ? $spine_left + $strip : $spine_middle}]
-  set x1 [expr {$half eq "west" ? $spine_middle : $spine_right - $strip}]
+  set x0 [expr {$half eq "west" ? $spine_left + $link_width : $spine_middle}]
+  set x1 [expr {$half eq "west" ? $spine_middle : $spine_right - $link_width}]
   set rise [expr {[cell_area [dict get $members $name]] / $station_density / ($x1 - $x0)}]
   set y0 [expr {$quarter * $height - $rise / 2}]
   set box [list $x0 $y0 $x1 [expr {$y0 + $rise}]]
@@ -255,14 +255,15 @@ proc free_boxes {left right bottom top taken} {
   return $boxes
 }
 
-# gateway links, each in a strip along its tile's spine edge below the divider, where the tile's
-# network-2 pins stand, grown downwards until it holds its cells at the density below
-set link_density 0.5
+# gateway links, each in a strip along its tile's spine edge, centred on the tile's clock pin and grown
+# up and down within the tile's row until it holds its cells at the density below
+set link_density 0.6
 set buffer_boxes [lmap name $buffers {box_of $name}]
 foreach tile $link_tiles {
   set inst [$block findInst $tile]
   set pin [[$inst findITerm clk] getBBox]
-  set top [expr {[microns [expr {([$pin yMin] + [$pin yMax]) / 2}]] - $divider_height / 2}]
+  set middle [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  lassign [box_of $tile] tile_x0 tile_y0 tile_x1 tile_y1
   if {[$inst getOrient] eq "R0"} {
     set x0 $spine_left
     set x1 [expr {$spine_left + $link_width}]
@@ -271,11 +272,14 @@ foreach tile $link_tiles {
     set x1 $spine_right
   }
   set link_members [dict get $members link_$tile]
-  set bottom [expr {$top - 1.0}]
-  while {[box_area [free_boxes $x0 $x1 $bottom $top [concat $taken $buffer_boxes]]] * $link_density < [cell_area $link_members]} {
-    set bottom [expr {$bottom - 1.0}]
+  set reach 1.0
+  while {[box_area [free_boxes $x0 $x1 [expr {max($tile_y0, $middle - $reach)}] [expr {min($tile_y1, $middle + $reach)}] [concat $taken $buffer_boxes]]] * $link_density < [cell_area $link_members]} {
+    set reach [expr {$reach + 1.0}]
+    if {$middle - $reach < $tile_y0 && $middle + $reach > $tile_y1} {
+      error "gateway link of $tile does not fit beside its tile"
+    }
   }
-  set boxes [free_boxes $x0 $x1 $bottom $top [concat $taken $buffer_boxes]]
+  set boxes [free_boxes $x0 $x1 [expr {max($tile_y0, $middle - $reach)}] [expr {min($tile_y1, $middle + $reach)}] [concat $taken $buffer_boxes]]
   fence link_$tile $boxes $link_members
   lappend taken {*}$boxes
 }
