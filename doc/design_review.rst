@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 concrete cases through it. Rows R1 to R12 are the faults found then, and rows R13 to R17 are
 cases found later against the fixed plan. Rows R18 to R25 come from the review of the changed
 plan (the smaller tile and wider spine, the two-step reset, the quiet period, the load restart,
-the timeout setting and the cell clock muxes), and rows R26 and R27 from the link model. Each
+the timeout setting and the cell clock muxes), and rows R26 and R27 from the link model. Rows O1
+to O4 come from the review of the floorplan revision at RTL freeze (the 200 x 400 um outline), and
+rows N1 to N5 from the review of the revised plan by a reviewer who got only the requirements and
+the plan. Each
 row gives the failing case, the fix made in the plan or the reason for none, and the run that
 covers it.
 
@@ -234,3 +237,81 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
      - medium
      - The stall is taken from the second synchronizer stage directly.
      - link model, fast and slow sender cases; bench run +test=switch_quiet, passes at commit 6acb27d (``make bench``)
+   * - O1
+     - A 94.5 um tile (for a 200 x 400 um cluster) with the instruction memory stacked over the
+       data banks (84 um) leaves 8.3 um of the outer edge for outer link pins that need 13.4 um
+       or more. Keeping the stack needs a 101.8 um core, a 429 um cluster and 1:2.2.
+     - high
+     - The three memories stand in one row along the tile's south edge (outer bank, pin channel,
+       inner bank, instruction memory), which leaves 50 um of the outer edge north of them to the
+       outer pins (26.9 um). The south pin row crosses the memories on M5.
+     - tile floorplan and placement at 61.992 x 94.5 um with every pin legal (run
+       tile_outline_1); floorplan target script (``make tile-targets``)
+   * - O2
+     - At a goal of exactly 80,000 um2, rounding the outline up to whole rows and sites gives
+       80,078 um2, a miss on the first run.
+     - medium
+     - The goal is 84,000 um2. The die is 200 x 400 um on the bump pitch, and the core holds
+       1,481 rows of 3,703 sites, which the plan states.
+     - sign-off goal ``die_area_um2`` (cluster sign-off)
+   * - O3
+     - In a 66 um spine the gateway fence, with both 64x64 buffers and every receive FIFO,
+       reaches y = 118 um and wraps the bus stations at y = 100 um.
+     - medium
+     - Each gateway link (transmitter, holding register, ``full`` synchronizer, receive FIFO)
+       stands in a strip beside its tile. The gateway fence at the south end then holds 281 um2
+       of cells and reaches y = 15 um. No register is added in a ``full`` loop.
+     - cluster placement with its fence report and picture (run cluster_outline_1); flat timing
+       of the gateway links (``make flat-timing``)
+   * - O4
+     - On a 200 x 400 um outline with the old bump phase, the VSS bump row and column fall on the
+       cluster's edge, which leaves VSS 21 whole pads instead of 32.
+     - medium
+     - VDD bumps at 12.5 + 50i um and VSS bumps at 37.5 + 50i um, a hand-off assumption in the
+       integration notes. M5 straps at 1.08 um and M4 to M5 vias cross both 64x64 buffers.
+     - static IR of the cluster with the tiles' current (cluster sign-off, ir) and the flat sum
+       (``make ir-sum``)
+   * - N1
+     - With a register each way between the dispatch and a row's holding register, a word could
+       be sent only every three cycles, under the one word per two cycles of the sustained test.
+     - high
+     - No design change. The RTL is unchanged and adds no register on these wires: they are
+       combinational paths inside one ``clk_cluster`` cycle, as before the revision, so the
+       handshake and its rate are those the bench measures. The plan's text now says so.
+     - bench run +test=workload (``FIGURE stream_words_per_kcycle``); cluster sign-off timing of
+       the row-to-dispatch paths
+   * - N2
+     - The tile's scan budgets (600 ps) cannot hold behind the cluster's 2.0 ns test ports plus
+       about 0.3 ns of spine wire.
+     - high
+     - No change. In ``shift`` the tile's budget is 2.0 ns for every port, against the clock at
+       the tile's own pin, which the cluster's tree delays by its insertion. The 600 ps figures
+       are those of ``func``, where ``scan_en`` is held at 0.
+     - flat timing in ``shift`` across both levels (``make flat-timing``)
+   * - N3
+     - The tile origins and pins could fall off the M4 and M5 track grids, and 200 um is not a
+       multiple of the 48 nm pitch, so a second cluster column sees its pins off the chip's
+       tracks.
+     - medium
+     - The tiles are placed on track (origins at multiples of 48 nm, which sets the channels to
+       3.996 um), and the cluster's pins are placed on the cluster's own tracks at the tile pins'
+       coordinates. Abutted copies meet pin to pin, and the integration notes state that the
+       cluster's tracks repeat from its own origin.
+     - drop-in check (``make drop-in``)
+   * - N4
+     - The outline cannot hold the cell ceiling. At 70% the tile holds about 14,500 cells, and
+       the planned 24,000 would need 116%.
+     - medium
+     - The plan states the outline's capacity (about 14,500 cells at 70%) and that a larger
+       synthesis must first take ``MUL_WIDTH`` = 16 or a new outline. The locked ceiling is not
+       a size the layout must reach.
+     - tile synthesis count against 11,287 in the runs table
+   * - N5
+     - The cluster's link ports have no minimum budget, so hold at the edges would be checked
+       against the 500 ps maximum.
+     - low
+     - No change. The cluster's constraints give every link input a minimum of 0 against its
+       forwarded clock and every link output a minimum of 0, which the limits state
+       (``input_ns`` and ``output_ns`` from 0.0).
+     - cluster sign-off timing, hold in ``func``
+

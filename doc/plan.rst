@@ -304,6 +304,10 @@ above the data banks on the outer edge (84 um of the 92.3 um core) would leave 8
 280 outer link pins, which need 26.9 um at one pin every 96 nm, so the three memories stand in
 one row along the south edge instead.
 
+At the placed density limit of 70% the outline holds about 14,500 cells of the present mix. A
+synthesis above that must first take ``MUL_WIDTH`` = 16 or a new outline, well before the
+ceiling of 48,000.
+
 Tile floorplan
 ~~~~~~~~~~~~~~
 
@@ -330,7 +334,9 @@ and load state, its ``full`` synchronizer and its 16-word receive FIFO) stands i
 along its tile's spine edge, below that tile's divider and beside its network-2 pins, as a
 cross-spine hop does. The link's ``full`` loop is then the same short loop as a tile-to-tile hop,
 and no register is added inside it. The wires between the rows and the dispatch are
-``clk_cluster`` paths of at most about 330 um (row 3), one cycle each way. The dispatch, the
+``clk_cluster`` paths of at most about 330 um (row 3). No register is added on them, so the
+dispatch's handshake with each holding register is the same single-cycle logic as before and
+the stream keeps its rate. The dispatch, the
 arbiter, the reset and stream logic and both 64x64 buffers stand at the south end between the
 strips of row 0, beside the stream ports. Each divider stands in a 10 x 8 um box beside its
 tile's clock pin. The bus stations stand in the middle of the spine, southbound in the west half
