@@ -26,7 +26,12 @@ set height [expr {ceil((2 * $ring + 4 * $tile_height + 3 * $channel) / $bump_pit
 set width [expr {ceil((2 * ($ring + $tile_width) + $least_spine) / $bump_pitch - 1e-6) * $bump_pitch}]
 puts "cluster outline [format %.3f $width] x [format %.3f $height] um, tile $tile_width x $tile_height um"
 
-initialize_floorplan -site $site_name -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+# the core stops 18 sites and 4 rows short of each edge, so that no rail, strap or via of the grid
+# reaches the edge, where an abutted copy's pins and grid begin
+set core_left [expr {18 * $site_width}]
+set core_bottom [expr {4 * $row_height}]
+initialize_floorplan -site $site_name -die_area "0 0 $width $height" \
+  -core_area "$core_left $core_bottom [expr {$width - $core_left}] [expr {$height - $core_bottom}]"
 source $kit_dir/openRoad/make_tracks.tcl
 
 # tiles
