@@ -75,10 +75,10 @@ puts "test clock delay: $stages buffers"
 # hold in shift
 # In shift every register runs on clk_cluster, so the paths that func bounds as crossings, and the
 # resets from their ports, are timed for hold as well.
-# The bus inputs into the first stations lost up to 40 ps of shift hold between this stage and
-# sign-off in run cluster_signoff_1, to the func repairs and routing after it, so this stage repairs
-# them against an input that changes 40 ps before the clock.
-set_input_delay {*}$cluster -min -40 [get_ports {pass_north_in* pass_south_in*}]
+# The northbound bus inputs into the first station lost up to 40 ps of shift hold between this
+# stage and sign-off in run cluster_signoff_1, to the func repairs and routing after it, so this
+# stage repairs them against an input that changes 40 ps before the clock.
+set_input_delay {*}$cluster -min -40 [get_ports pass_north_in*]
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin 10
