@@ -29,6 +29,7 @@ cluster_cts_SCRIPTS := tools/clock_tree.tcl flow/cluster/cts.tcl flow/cluster/re
 cluster_repair_SCRIPTS := flow/cluster/repair.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
 cluster_shift_SCRIPTS := flow/cluster/shift.tcl flow/cluster/read.tcl flow/cluster/regions.tcl constraints/cluster_shift.sdc
 cluster_route_SCRIPTS := flow/cluster/route.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
+cluster_eco_SCRIPTS := flow/cluster/eco.tcl flow/cluster/read.tcl flow/cluster/regions.tcl constraints/cluster_shift.sdc
 
 # the tile's views at every corner
 TILE_LIBS = $(foreach corner,SS TT FF,$(subst _SS.lib,_$(corner).lib,$(TILE_LIB)))
@@ -39,14 +40,15 @@ $(eval $(call layout_stage,cluster,cts,build/cluster/place.odb $(TILE_LEF) $(TIL
 $(eval $(call layout_stage,cluster,repair,build/cluster/cts.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,shift,build/cluster/repair.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,route,build/cluster/shift.odb $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,eco,build/cluster/route.odb $(TILE_LEF) $(TILE_LIBS)))
 
 # timing repair from the clock tree on sees the slow and the fast corner
-build/cluster/cts.odb build/cluster/repair.odb build/cluster/shift.odb build/cluster/route.odb: export CORNERS := SS FF
-build/cluster/shift.odb: export SHIFT_SDC := constraints/cluster_shift.sdc
+build/cluster/cts.odb build/cluster/repair.odb build/cluster/shift.odb build/cluster/route.odb build/cluster/eco.odb: export CORNERS := SS FF
+build/cluster/shift.odb build/cluster/eco.odb: export SHIFT_SDC := constraints/cluster_shift.sdc
 
-# final layout, netlist and parasitics
-build/cluster/final.def build/cluster/final.v build/cluster/final.spef: build/cluster/route.odb
-	cp build/cluster/route$(suffix $@) $@
+# final layout, netlist and parasitics, after the hold ECO on the routed database
+build/cluster/final.odb build/cluster/final.def build/cluster/final.v build/cluster/final.spef: build/cluster/eco.odb
+	cp build/cluster/eco$(suffix $@) $@
 
 # GDS, with the tile's layout and the kit's cells
 TILE_GDS ?= build/tile/final.gds
@@ -75,7 +77,7 @@ build/cluster/routed.png: build/cluster/final.def flow/cluster/picture.tcl
 doc/images/cluster_routed.png: build/cluster/routed.png
 	convert $< -resize 365x731 -strip $@
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-repair cluster-shift cluster-route cluster-final cluster-picture cluster-early cluster-targets
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-repair cluster-shift cluster-route cluster-eco cluster-final cluster-picture cluster-early cluster-targets
 cluster-synth: build/cluster/synth.v
 cluster-floorplan: build/cluster/floorplan.odb
 cluster-place: build/cluster/place.odb
@@ -83,7 +85,8 @@ cluster-cts: build/cluster/cts.odb
 cluster-repair: build/cluster/repair.odb
 cluster-shift: build/cluster/shift.odb
 cluster-route: build/cluster/route.odb
-cluster-final: build/cluster/final.def build/cluster/final.v build/cluster/final.spef build/cluster/final.gds
+cluster-eco: build/cluster/eco.odb
+cluster-final: build/cluster/final.odb build/cluster/final.def build/cluster/final.v build/cluster/final.spef build/cluster/final.gds
 cluster-picture: build/cluster/placed.png build/cluster/placed_small.png doc/images/cluster_routed.png
 
 cluster-early: build/cluster/place.odb

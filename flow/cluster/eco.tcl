@@ -1,0 +1,89 @@
+source flow/cluster/read.tcl
+read_db $::env(BUILD)/route.odb
+source flow/common/rc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/cluster/regions.tcl
+set reports $::env(BUILD)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# shift hold on the extracted layout
+# The func repairs and routing after the shift stage take back part of its hold repair, so the
+# last misses in shift are mended here on the routed database.
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/route.spef
+}
+report_worst_slack -min
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+remove_fillers
+repair_timing -hold -hold_margin 5
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "[llength $added] cells added"
+
+# only the new cells move
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+join_regions
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the nets of the new cells are routed again
+global_route -start_incremental
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna_eco.rpt
+
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD)/eco.odb
+write_def $::env(BUILD)/eco.def
+write_verilog $::env(BUILD)/eco.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/eco.spef
+}
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -format slack_only
+  report_checks -corner $corner -path_delay min -format slack_only
+}
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
