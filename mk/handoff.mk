@@ -14,7 +14,7 @@ $(CLUSTER_VIEWS)/done: $(CLUSTER_VIEWS)/stamp
 	done
 	touch $@
 
-$(eval $(call content_stamp,$(CLUSTER_VIEWS)/stamp,$(HANDOFF_CLUSTER)/route.odb $(HANDOFF_CLUSTER)/final.spef $(TILE_LEF) $(TILE_LIBS) $(cluster_SDC) $(COMMON_SCRIPTS) $(cluster_views_SCRIPTS),))
+$(eval $(call content_stamp,$(CLUSTER_VIEWS)/stamp,$(HANDOFF_CLUSTER)/final.odb $(HANDOFF_CLUSTER)/final.spef $(TILE_LEF) $(TILE_LIBS) $(cluster_SDC) $(COMMON_SCRIPTS) $(cluster_views_SCRIPTS),))
 
 # cluster hand-off
 cluster_HANDOFF := $(addprefix $(HANDOFF)/cluster/$(cluster_TOP),.gds .v .spef _func.sdc _shift.sdc .lef _SS.lib _TT.lib _FF.lib _pins.csv)

@@ -1,5 +1,5 @@
 source flow/cluster/read.tcl
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/final.odb
 source flow/common/rc.tcl
 set corner [lindex $corners 0]
 set views $::env(VIEWS)
