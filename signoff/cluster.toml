@@ -6,6 +6,11 @@ synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/final.gds"
 
+# each tile's supply current, from the tile's own run on the sustained workload (15.8 mW in run
+# tile_signoff_6, macros included)
+[power]
+macro_mw.dspc_tile = 15.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc"]
