@@ -14,13 +14,17 @@ foreach link $links {
 }
 
 # The switch takes data and clock from the same direction, with one select register for both
-# muxes, so data that enters with one receive clock is never captured by another. Each receive clock
-# is a group of its own.
-set receive_groups {}
+# muxes, so data that enters with one receive clock is never captured by another. Between two
+# receive clocks setup is bounded at two periods and hold is not checked. The select changes only
+# after a quiet period with every forwarded clock stopped (bench run +test=switch_quiet).
 foreach link $links {
-  lappend receive_groups -group [get_clocks ${link}_rx_clk]
+  foreach other $links {
+    if {$other ne $link} {
+      set_multicycle_path -setup 2 -from [get_clocks ${link}_rx_clk] -to [get_clocks ${other}_rx_clk]
+      set_false_path -hold -from [get_clocks ${link}_rx_clk] -to [get_clocks ${other}_rx_clk]
+    }
+  }
 }
-set_clock_groups -asynchronous -name receive_clocks {*}$receive_groups
 
 # forwarded clocks, clk through each transmitter's clock gate
 foreach link $links {

@@ -11,7 +11,10 @@ global_placement -timing_driven -density 0.62
 source flow/tile/scan_stitch.tcl
 
 # port buffers
-buffer_ports -inputs -outputs
+# The south pins stand over the memories, 42 um of M5 from the nearest cell, so every output is
+# driven by a strong buffer that holds the slew at the pin within the limit under the cluster's load.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
 
 # electrical repair, then timing at the slow corner with ideal clocks
 estimate_parasitics -placement

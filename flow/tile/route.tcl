@@ -20,9 +20,9 @@ report_worst_slack -min
 
 # repair on the global routes
 global_route -start_incremental
-# slew is repaired to a fifth under the limit, since the south pins' wires across the memories
+# slew is repaired to a third under the limit, since the south pins' wires across the memories
 # came out up to 70 ps over it once extracted (run tile_signoff_6)
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 6
 detailed_placement
