@@ -57,17 +57,19 @@ foreach port [get_ports *_tx_clk] {
   set_output_delay -clock [get_name $port] -min 0 $outputs
 }
 
-# receive clocks
-# Each receive clock comes from a neighbor cluster and is asynchronous to clk_cluster and to every
-# other. At this level the only paths between them are the tile views' checks of one side's data
-# against another side's clock, which the static switch never forms (the tile's own constraints
-# put its receive clocks in groups of their own). Each receive clock is a group of its own, and
-# clk_cluster, which the tiles' forwarded clocks carry, another.
-set receive_groups [list -group [get_clocks clk_cluster]]
-foreach clock [get_clocks *_rx_clk] {
-  lappend receive_groups -group $clock
+# receive clocks against the others
+# The tile's views time each side's inputs against the receive clocks of every side and against the
+# tile clock, which the switch never selects together. No path of this level crosses between a
+# receive clock and another clock, so between each such pair setup stays timed as a bound and hold
+# is not checked.
+set receive_clocks [get_clocks *_rx_clk]
+foreach clock [concat [get_clocks clk_cluster] $receive_clocks] {
+  foreach other [concat [get_clocks clk_cluster] $receive_clocks] {
+    if {[get_name $other] ne [get_name $clock]} {
+      set_false_path -hold -from $clock -to $other
+    }
+  }
 }
-set_clock_groups -asynchronous -name receive_clocks {*}$receive_groups
 
 # pass-through bus
 set fabric [at_mean_arrival clk_fabric]
