@@ -60,12 +60,13 @@ foreach port [get_ports *_tx_clk] {
 # receive clocks against the others
 # The tile's views time each side's inputs against the receive clocks of every side and against the
 # tile clock, which the switch never selects together. No path of this level crosses between a
-# receive clock and another clock, so between each such pair setup stays timed as a bound and hold
-# is not checked.
+# receive clock and another clock, so between each such pair setup is bounded at two periods and
+# hold is not checked.
 set receive_clocks [get_clocks *_rx_clk]
 foreach clock [concat [get_clocks clk_cluster] $receive_clocks] {
   foreach other [concat [get_clocks clk_cluster] $receive_clocks] {
     if {[get_name $other] ne [get_name $clock]} {
+      set_multicycle_path -setup 2 -from $clock -to $other
       set_false_path -hold -from $clock -to $other
     }
   }
