@@ -157,6 +157,44 @@ foreach {pin root} $memory_pins {
   $pin connect $nearest
   puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$nearest getName]"
 }
+# fabric port registers near their mean arrival
+# The fabric tree's root stands by its port at the south edge, and the tree builder left the stations
+# at a quarter of the height about 100 ps before those at three quarters. Each leaf net of the fabric
+# tree more than 25 ps before the latest leaf, as the tree was built, gets a buffer in front of its
+# loads, round after round. A buffer adds 20 to 40 ps, so no leaf passes the latest by more than 15.
+set ::clock_tree_built 1
+proc fabric_leaves {} {
+  set leaves {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk_fabric] SS] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $latency
+  }
+  set means {}
+  dict for {net latencies} $leaves {
+    dict set means $net [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  }
+  return $means
+}
+set delays 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set means [fabric_leaves]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set early [dict filter $means script {net mean} {expr {$mean < $latest - 25.0}}]
+  puts [format "fabric leaves: %d from %.1f to %.1f ps, %d more than 25 ps before %.1f ps" [dict size $means] \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] [dict size $early] $latest]
+  if {![dict size $early]} {
+    break
+  }
+  foreach net [dict keys $early] {
+    insert_buffer -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+      -buffer_cell BUFx4_ASAP7_75t_R -buffer_name fabric_delay_$delays -net_name fabric_delay_$delays
+    incr delays
+  }
+}
+puts "fabric delay buffers: $delays"
+
 join_regions
 detailed_placement
 
