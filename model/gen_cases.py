@@ -758,7 +758,27 @@ def case_resets(folder, seed, name):
     scenario.gateway_in(0, random_words(generator, 512))
     scenario.expect_outputs()
     scenario.expect_status([(4, STAT_STATE), (0, STAT_TIMEOUT)])
+    if name == "reset_cluster":
+        # The bench resets the cluster while these run, and checks when the tiles' pushes to the
+        # gateway stop and start again against the closing and the gateway's write-side hold-off.
+        scenario.start_phase("every tile at divide-by-4 sends each word to the gateway, then out of its outer edge")
+        scenario.divide({tile: 2 for tile in TILES})
+        scenario.load({tile: load_sequence(closing_program(tile), switch_setting(SPINE, [OUTER]),
+                                           switch_setting(SPINE, [SPINE]))
+                       for tile in TILES})
+        scenario.expect_outputs()
     case.write(folder)
+
+
+CLOSING_ROUNDS = 200
+
+
+def closing_program(tile):
+    """Each word goes to the gateway on network 2 and then out of the outer edge on network 1."""
+    return assemble("\n".join([
+        f"li s0, {0x7E000000 + (tile << 16)}", "li a0, 0", f"li a1, {CLOSING_ROUNDS}",
+        "top:", "add x31, a0, s0", "add x30, a0, s0", "addi a0, a0, 1", "bne a0, a1, top",
+        "ecall"]))
 
 
 def case_switch_quiet(folder, seed):
