@@ -41,10 +41,16 @@ set imem [macros_of fakeram_256x64]
 set imem_x [snap_up [expr {$channel_right + 8.36 + 1.08}] $site_width]
 place_macro -macro_name $imem -location [list $imem_x $macro_y] -orientation MY
 
-# its pins on the east edge are reached through a 2 um strip that the placer leaves free; the strip is
-# soft, because the row ends beside the memory hold endcaps
 set imem_right [expr {$imem_x + 16.72}]
-create_blockage -soft -region [list $imem_right $macro_y [expr {$imem_right + 2.0}] [expr {$macro_y + $macro_height}]]
+
+# its pins on the east edge are reached through a 3 um strip that the placer leaves free; the strip is
+# soft, because the row ends beside the memory hold endcaps
+create_blockage -soft -region [list $imem_right $macro_y [expr {$imem_right + 3.0}] [expr {$macro_y + $macro_height}]]
+
+# the wires of the south pins over the memories turn east at the instruction memory's north-east
+# corner, beside the memory's last pins, so the placer also leaves the cells out of a box there
+set macro_top [expr {$macro_y + $macro_height}]
+create_blockage -soft -region [list [expr {$imem_right - 8.0}] $macro_top [expr {$imem_right + 3.0}] [expr {$macro_top + 4.0}]]
 
 # link FIFOs: spine edge, network 1 above the spine pins and network 2 below, pins facing west
 set middle [expr {$die_height / 2}]
