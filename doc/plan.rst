@@ -333,23 +333,31 @@ Each gateway link (its transmitter with output register and clock gate, its hold
 and load state, its ``full`` synchronizer and its 16-word receive FIFO) stands in a 16 um strip
 along its tile's spine edge, below that tile's divider and beside its network-2 pins, as a
 cross-spine hop does. The link's ``full`` loop is then the same short loop as a tile-to-tile hop,
-and no register is added inside it. The wires between the rows and the dispatch are
-``clk_cluster`` paths of at most about 330 um (row 3). No register is added on them, so the
-dispatch's handshake with each holding register is the same single-cycle logic as before and
-the stream keeps its rate. The dispatch, the
-arbiter, the reset and stream logic and both 64x64 buffers stand at the south end between the
-strips of row 0, beside the stream ports. Each divider stands in a 10 x 8 um box beside its
-tile's clock pin. The bus stations stand in the middle of the spine, southbound in the west half
-and northbound in the east half, at a quarter and three quarters of the height (y = 100 and 300
-um, in the channels between rows).
+and no register is added inside it. The link strip of each tile is centred on the tile's clock
+pin and holds about 480 um2 of cells at 60%.
 
-At the south end the spine's vertical tracks carry the pass-through bus (576 wires) and the
-gateway's wires to the rows: the dispatched word and its strobes (about 100 wires, shared by the
-eight links) and each link's received word, status word and strobes (about 66 wires a link, 530
-in all). M5 at a 48 nm pitch gives 1,375 tracks over 66 um and M7 at 64 nm gives 1,031, about
-2,200 after the supply straps, against about 1,200 wires. The south edge takes about 760 pins
-(bus 576, stream 134, scan 50, clocks and resets 4) against about 1,200 slots at two tracks a pin
-on M5 and M7.
+The dispatch and the arbiter stand in a box across the middle of the spine at mid-height (y = 200
+um, the channel between rows 1 and 2). The arbiter reads the head of every receive FIFO and pops
+the one that it picks in the same cycle, so its round trip to the rows is the longest
+``clk_cluster`` path. From mid-height no row is more than about 150 um away, a round trip of
+about 300 um, against about 700 um from the south end (a placed and repaired trial with the
+arbiter at the south end missed setup by 176 ps on this path, from row 2 to row 3). No register
+is added on these wires, so the handshakes keep their single-cycle logic and the stream keeps
+its rate. The reset and stream logic and both 64x64 buffers stand at the south end between the
+strips of row 0, beside the stream ports, and the dispatch reads the inbound buffer and the
+arbiter writes the outbound one over about 190 um, within one cycle. Each divider stands
+in a 10 x 8 um box beside its tile's clock pin. The bus stations stand in the middle of the
+spine, southbound in the west half and northbound in the east half, at a quarter and three
+quarters of the height (y = 100 and 300 um, in the channels between rows).
+
+Between the south end and mid-height the spine's vertical tracks carry the pass-through bus (576
+wires), the stream words between the buffers and the dispatch (about 140 wires), and the
+gateway's wires to rows 0 and 1. Above mid-height they carry the bus and the wires to rows 2 and
+3: the dispatched word and its strobes (about 100 wires, shared by the links) and each link's
+received word, status word and strobes (about 66 wires a link, 264 for four links). M5 at a 48 nm
+pitch gives 1,375 tracks over 66 um and M7 at 64 nm gives 1,031, about 2,200 after the supply
+straps, against about 1,100 wires. The south edge takes about 760 pins (bus 576, stream 134,
+scan 50, clocks and resets 4) against about 1,200 slots at two tracks a pin on M5 and M7.
 
 Pass-through stations
 ~~~~~~~~~~~~~~~~~~~~~

@@ -137,6 +137,8 @@ foreach inst [$block getInsts] {
   set name [lindex [dict keys [dict filter $seeds value $prefix]] 0]
   if {$name eq "gateway" && [regexp {^u_gateway.g_link\[([0-7])\]} [string map {\\ {}} [$inst getName]] -> index]} {
     set name link_[lindex $link_tiles $index]
+  } elseif {$name eq "gateway" && [regexp {^u_gateway.u_(dispatch|arbiter)} [$inst getName]]} {
+    set name dispatch
   }
   if {$name ne ""} {
     dict set owner $inst $name
@@ -288,6 +290,19 @@ foreach tile $link_tiles {
   fence link_$tile $boxes $link_members
   lappend taken {*}$boxes
 }
+
+# dispatch and arbiter, at mid-height between the gateway links' strips
+# The arbiter pops the receive FIFO that it picks within the cycle in which it reads every FIFO's head,
+# so its round trip to the rows is the longest path of the cluster clock. From the middle of the
+# height no row is more than about 150 um away, against 350 um from the south end.
+set dispatch_density 0.5
+set x0 [expr {$spine_left + $link_width}]
+set x1 [expr {$spine_right - $link_width}]
+set rise [expr {[cell_area [dict get $members dispatch]] / $dispatch_density / ($x1 - $x0)}]
+set y0 [expr {$height / 2 - $rise / 2}]
+set box [list $x0 $y0 $x1 [expr {$y0 + $rise}]]
+lappend taken $box
+fence dispatch [list $box] [dict get $members dispatch]
 
 # gateway, from the south ring of the spine upwards around the other regions, until it holds its cells at the density below
 # the ring at the south edge stays outside, so the port buffers of the stream and bus pins can sit at their pins.
