@@ -264,7 +264,7 @@ proc free_boxes {left right bottom top taken} {
 
 # gateway links, each in a strip along its tile's spine edge, centred on the tile's clock pin and grown
 # up and down within the tile's row until it holds its cells at the density below
-set link_density 0.6
+set link_density 0.45
 set buffer_boxes [lmap name $buffers {box_of $name}]
 foreach tile $link_tiles {
   set inst [$block findInst $tile]
@@ -295,7 +295,7 @@ foreach tile $link_tiles {
 # The arbiter pops the receive FIFO that it picks within the cycle in which it reads every FIFO's head,
 # so its round trip to the rows is the longest path of the cluster clock. From the middle of the
 # height no row is more than about 150 um away, against 350 um from the south end.
-set dispatch_density 0.5
+set dispatch_density 0.35
 set x0 [expr {$spine_left + $link_width}]
 set x1 [expr {$spine_right - $link_width}]
 set rise [expr {[cell_area [dict get $members dispatch]] / $dispatch_density / ($x1 - $x0)}]

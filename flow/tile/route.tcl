@@ -27,6 +27,8 @@ global_route -start_incremental
 repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 6
+# hold buffers driving ports or long wires are held to the same slew margin
+repair_design -slew_margin 35 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 global_connect
