@@ -331,10 +331,11 @@ Spine
 
 Each gateway link (its transmitter with output register and clock gate, its holding register
 and load state, its ``full`` synchronizer and its 16-word receive FIFO) stands in a 16 um strip
-along its tile's spine edge, below that tile's divider and beside its network-2 pins, as a
+along its tile's spine edge beside the tile's spine pins, as a
 cross-spine hop does. The link's ``full`` loop is then the same short loop as a tile-to-tile hop,
 and no register is added inside it. The link strip of each tile is centred on the tile's clock
-pin and holds about 480 um2 of cells at 60%.
+pin, and holds about 480 um2 of cells at 45% (about 67 um of the tile's 94.5 um). The divider's
+box stands inside it at the clock pin.
 
 The dispatch and the arbiter stand in a box across the middle of the spine at mid-height (y = 200
 um, the channel between rows 1 and 2). The arbiter reads the head of every receive FIFO and pops
@@ -364,7 +365,7 @@ Pass-through stations
 
 Each direction of the bus has two stations, the first a quarter of the height from its entry
 edge and the second a quarter from its exit edge. The run from a pin to its station is then 100
-um (about 80 ps with repeaters), within the 0.5 ns left outside the cluster at each end, and the
+um (about 80 ps with repeaters), within the 0.5 ns that the cluster keeps at each end, and the
 run between stations is 200 um (about 120 ps) within one fabric cycle. The bus takes three fabric
 cycles edge to edge.
 
