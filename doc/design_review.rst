@@ -8,7 +8,8 @@ plan (the smaller tile and wider spine, the two-step reset, the quiet period, th
 the timeout setting and the cell clock muxes), and rows R26 and R27 from the link model. Rows O1
 to O4 come from the review of the floorplan revision at RTL freeze (the 200 x 400 um outline), and
 rows N1 to N5 from the review of the revised plan by a reviewer who got only the requirements and
-the plan. Each
+the plan. Rows D1 to D3 come from the same kind of review of the next change, which moved the
+dispatch and arbiter to mid-height. Each
 row gives the failing case, the fix made in the plan or the reason for none, and the run that
 covers it.
 
@@ -314,4 +315,26 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        forwarded clock and every link output a minimum of 0, which the limits state
        (``input_ns`` and ``output_ns`` from 0.0).
      - cluster sign-off timing, hold in ``func``
+   * - D1
+     - Moving the dispatch and arbiter to mid-height shortens the arbiter's round trip from about
+       700 to 300 um, which at the plan's wire figures saves about 160 ps against the 176 ps miss
+       of the trial at the south end, so the path could still miss.
+     - high
+     - No RTL change while the layout meets the path. The repaired and routed cluster with the
+       box at mid-height met setup on every path in the layout flow's own timing, and sign-off
+       judges it. A registered grant would be the fix if it missed.
+     - cluster sign-off timing, setup in ``func``
+   * - D2
+     - The paths between the stream buffers at the south end and the box (about 190 um) and from
+       row 0 through the box back to the outbound buffer are about 340 um, as long as before.
+     - medium
+     - No change, as for D1. These paths carry less logic than the arbiter's round trip.
+     - cluster sign-off timing, setup in ``func``
+   * - D3
+     - The plan placed each link strip both below the divider and centred on the clock pin, and
+       only the second fits the rows.
+     - low
+     - Plan text fixed: each strip is centred on its tile's clock pin, at 45%, with the divider's
+       box inside it.
+     - cluster floorplan (fence report)
 
