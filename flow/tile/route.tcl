@@ -26,20 +26,26 @@ global_route -start_incremental
 # came out up to 70 ps over it once extracted (run tile_signoff_6)
 repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin 6
-
 # output drivers
-# A hold buffer placed at an output port drives the south pins' 42 um of M5 across the memories, which
-# left a BUFx2 at 335 ps of slew once extracted (run tile_signoff_7), so no port is driven by less
-# than a BUFx4.
-foreach port [all_outputs] {
-  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
-    set inst [get_cells -of_objects $pin]
-    if {[string match BUFx2_* [get_property [get_lib_cells -of_objects $inst] name]]} {
-      replace_cell $inst BUFx4_ASAP7_75t_R
+# A BUFx2 hold buffer at an output port drives the south pins' 42 um of M5 across the memories, and
+# one reached 335 ps of slew once extracted (run tile_signoff_7). Every port's BUFx2 driver becomes a
+# BUFx4 after hold repair, and the few hold misses that this leaves are repaired again without
+# BUFx2, so that no weak driver comes back at a port.
+proc strengthen_port_drivers {} {
+  foreach port [all_outputs] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+      set inst [get_cells -of_objects $pin]
+      if {[string match BUFx2_* [get_property [get_lib_cells -of_objects $inst] name]]} {
+        replace_cell $inst BUFx4_ASAP7_75t_R
+      }
     }
   }
 }
+repair_timing -hold -hold_margin 6
+strengthen_port_drivers
+set_dont_use BUFx2_ASAP7_75t_R
+repair_timing -hold -hold_margin 6
+unset_dont_use BUFx2_ASAP7_75t_R
 repair_design -slew_margin 35 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
