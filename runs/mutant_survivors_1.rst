@@ -27,7 +27,7 @@ run now counts it caught by ``test=reset_cluster``.
 loads ``want_remainder`` outside ``STATE_IDLE`` and holds inside it. It is read only in
 ``STATE_FIX``, and the core holds the dividing instruction, and so ``execute_funct3``, from the
 start edge to ``STATE_FIX``. The mutant register therefore loads the same value in ``STATE_RUN``.
-eqcheck did not decide it. With the job of ``tools/prove.sh`` on the synthesized mutant tile it was
+The equivalence checker did not decide it. With the job of ``tools/prove.sh`` on the synthesized mutant tile it was
 inconclusive after 373 s (``eq_m6``). With ``rst_n`` named as the reset it used up its budget after
 1190 s (``eq_m6r``). On the core alone, with ``rst`` named, it used up its budget after 804 s
 (``eqc_m6``). The same job passed the unmutated tile (``eq_control``) and core (``eqc_control``) in
@@ -40,13 +40,13 @@ else, so they stay equal in every cycle.
 **Survivors 8 and 26, argued unobservable, not proved; they remain.** In 8, ``is_branch`` is also
 set for SYSTEM opcodes, all of which halt. The extra redirect happens as the halting instruction
 leaves execute, after fetch has stopped. It changes only the instruction memory's row while that
-memory is disabled, and unused contents of empty pipeline slots until the next reset. eqcheck on the
+memory is disabled, and unused contents of empty pipeline slots until the next reset. The equivalence checker on the
 core reports NOT-EQUIVALENT at ``imem_row`` (``eqc_m8``), the pin that this predicts (its trace was
 not read back). A two-core miter that compares the memory and link outputs only under their enables
 stayed undecided under ABC's ``dprove`` (141 s) and ``pdr`` (stopped after about 9 minutes), in
 ``pdr/m8``. 26 adds reads of the instruction memory while neither the core nor the loader enables
 it. The core reads the data only in the cycle after its own fetch, and the loader writes its merged
-row in the cycle after its own read. eqcheck compares macros at their pins, where ``ce_in`` differs
+row in the cycle after its own read. The equivalence checker compares macros at their pins, where ``ce_in`` differs
 by construction. No run with the memory model inside was made, because of its 16,384 bits on each
 side. The bench passes on both mutants.
 
