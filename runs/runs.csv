@@ -15,3 +15,7 @@ cluster_route_1,b1ace4b,routing,-5.2,,9.3,0,0,8122,58857
 cluster_signoff_1,9da0e02,sign-off,17.5,0,-30.7,0,873,8122,58857
 tile_signoff_4,a214698,sign-off,13.1,0,6.3,0,0,3773,15576
 tile_signoff_5,09f60b1,sign-off,28.2,0,7.2,0,0,3801,15913
+tile_outline_1,0f8d95a,placement,51.5,0,,0,,3559,
+tile_outline_10,2f449eb,routing,11.8,0,9.4,0,0,3827,15475
+cluster_outline_1,d949ab4,clock tree repair,-176.4,-9468,10.0,,,,
+cluster_outline_5,2f449eb,routing,10.6,0,9.8,0,0,8250,68615

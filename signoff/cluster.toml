@@ -6,10 +6,10 @@ synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/final.gds"
 
-# each tile's supply current, from the tile's own run on the sustained workload (15.8 mW in run
-# tile_signoff_6, macros included)
+# each tile's supply current, from the tile's own run on the sustained workload (27.2 mW in run
+# tile_signoff_8, its memories at the specification's figures included)
 [power]
-macro_mw.dspc_tile = 15.8
+macro_mw.dspc_tile = 27.2
 
 [[mode]]
 name = "func"
