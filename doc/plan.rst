@@ -12,12 +12,12 @@ interface*. This plan gives the structure and derives the sizes and margins behi
 Partitioning
 ------------
 
-=========  ================  =========  =================  ============  =============
-level      module            instances  planned cells      cell ceiling  IR drop share
-=========  ================  =========  =================  ============  =============
-tile       ``dspc_tile``     8          24,000             48,000        1.0%
-cluster    ``dspc_cluster``  1          17,000 (spine)     34,000        2.0%
-=========  ================  =========  =================  ============  =============
+=========  ================  =========  ==================  ============  ============  =============
+level      module            instances  synthesized cells   placed cells  cell ceiling  IR drop share
+=========  ================  =========  ==================  ============  ============  =============
+tile       ``dspc_tile``     8          11,283              15,475        48,000        1.0%
+cluster    ``dspc_cluster``  1          28,188 (spine)      68,615        34,000        2.0%
+=========  ================  =========  ==================  ============  ============  =============
 
 Tile instances are ``u_tile_w0`` to ``u_tile_w3`` in the west column and ``u_tile_e0`` to
 ``u_tile_e3`` in the east column, with row 0 at the south edge. East tiles are mirrored about the
@@ -25,8 +25,15 @@ vertical axis (MY), so their spine side faces west. Every placement uses the sam
 parameter override, so ``MUL_WIDTH`` is the module default of 32. Tile ports are named by side
 (north, south, spine, outer), which keeps one netlist correct in both orientations.
 
-The cell ceilings are twice the planned counts, because synthesis settings alone move a count by
-half. The planned counts remain the reference against which each synthesis is reported.
+The cell ceilings are twice the first estimates (24,000 a tile and 17,000 in the spine), because
+synthesis settings alone move a count by half. The counts above are the measured ones of the
+signed-off tile (run tile_signoff_8) and of the cluster at 200 x 400 um (run cluster_outline_5).
+The tile came out at half its estimate with ``MUL_WIDTH`` at 32, and the spine at 1.7 times its
+estimate, most of it in the eight flop-based 16-word receive FIFOs. Of the placed cells, the tile
+adds 2,434 hold buffers and 1,463 repeaters to its synthesized logic, and the spine 19,534 hold
+buffers and 20,214 repeaters (``make cells-by-class``). The spine's hold buffers stand mostly behind
+the receive FIFOs' write-clock trees and on the ports in ``shift``, and its repeaters mostly on the
+pass-through bus.
 
 ==================  ================================================  =========================
 unit                contents                                          macros
