@@ -204,6 +204,30 @@ def trace_pass_through(instances, ports, library):
             frontier.extend(pins[other] for other, direction in directions.items() if direction == "input" and other in pins)
         return found, None
 
+    def scan_only(name):
+        """A cell, such as a lockup latch, whose outputs reach nothing but scan inputs of registers, through
+        buffers and other logic."""
+        frontier, seen, ends = [name], set(), 0
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            cell, pins = instances[current]
+            directions = library.get(cell, ("blackbox", {}))[1]
+            for out in [pins[out] for out, direction in directions.items() if direction == "output" and out in pins]:
+                if out in ports:
+                    return False
+                for end, pin in loads.get(out, []):
+                    kind = library.get(instances[end][0], ("blackbox", {}))[0]
+                    if kind == "logic":
+                        frontier.append(end)
+                    elif kind == "flop" and pin in SCAN_PINS:
+                        ends += 1
+                    else:
+                        return False
+        return ends > 0
+
     faults = []
     counted = defaultdict(int)
     for way in ("south", "north"):
@@ -241,6 +265,8 @@ def trace_pass_through(instances, ports, library):
                     elif kind == "logic":
                         outputs = [pins[out] for out, direction in directions.items() if direction == "output" and out in pins]
                         frontier.extend((out, depth) for out in outputs)
+                    elif scan_only(name):
+                        continue
                     else:
                         faults.append(f"{source}: reaches {cell} {name} pin {pin}")
             if reached != {(target, PASS_REGISTERS)}:

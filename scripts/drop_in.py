@@ -311,13 +311,8 @@ def straps(macro, rail):
         return [], []
     vertical = sorted({((box[1] + box[3]) / 2, (box[3] - box[1]) / 2) for box in pin["shapes"]
                        if box[0] == "M9" and box[4] - box[2] > macro["height"] / 2})
-    ends = {}
-    for box in pin["shapes"]:
-        if box[0] == "M8":
-            side = "west" if box[1] < TOLERANCE else "east" if box[3] > macro["width"] - TOLERANCE else None
-            if side:
-                ends.setdefault(((box[2] + box[4]) / 2, (box[4] - box[2]) / 2), set()).add(side)
-    horizontal = sorted(key for key, sides in ends.items() if sides == {"west", "east"})
+    horizontal = sorted({((box[2] + box[4]) / 2, (box[4] - box[2]) / 2) for box in pin["shapes"]
+                         if box[0] == "M8" and box[3] - box[1] > macro["width"] / 2})
     return vertical, horizontal
 
 
@@ -362,14 +357,28 @@ def check_bumps(macro, args):
                     if abs(position - at) < args.pad / 2 - TOLERANCE:
                         faults.append(("bumps", f"the {rail} bump {line} = {position:g} um puts its pads across the {edge} edge"))
                 position += args.bump_pitch
-        expected = feed_points(macro, rail, phase, args.bump_pitch, args.pad)
+        # the abstract shows the M9 straps alone, so each feed point is held to a pad and an M9 strap
+        vertical, _ = straps(macro, rail)
+        _, columns = bump_holes(width, phase, args.bump_pitch, args.pad)
+        _, rows = bump_holes(height, phase, args.bump_pitch, args.pad)
+        pads = [(x, y) for x in columns for y in rows]
         given = {(round(point[1], 3), round(point[2], 3)) for point in sources.get(rail, [])}
-        if not expected:
-            faults.append(("bumps", f"{rail} has no M9 and M8 strap crossing under any pad at phase {phase:g} um"))
-        elif given != expected:
-            faults.append(("bumps", f"{args.feed_points} gives {len(given)} {rail} feed points, of which "
-                                    f"{len(given & expected)} lie under the pads at {phase:g} + {args.bump_pitch:g}i um, "
-                                    f"where {len(expected)} are expected"))
+
+        def under(point, pad):
+            return abs(point[0] - pad[0]) <= args.pad / 2 + TOLERANCE and abs(point[1] - pad[1]) <= args.pad / 2 + TOLERANCE
+
+        on_strap = {point for point in given
+                    if any(abs(point[0] - centre) <= half + TOLERANCE for centre, half in vertical)}
+        stray = [point for point in given if point not in on_strap or not any(under(point, pad) for pad in pads)]
+        bare = [pad for pad in pads if not any(under(point, pad) for point in on_strap)]
+        if not pads or not vertical:
+            faults.append(("bumps", f"{rail} has no whole pad over an M9 strap at phase {phase:g} um"))
+        elif stray or bare:
+            faults.append(("bumps", f"{args.feed_points} gives {len(given)} {rail} feed points, {len(stray)} of them off the "
+                                    f"pads at {phase:g} + {args.bump_pitch:g}i um or off the M9 straps, and {len(bare)} of "
+                                    f"{len(pads)} pads with none"))
+        else:
+            notes.append(f"{rail}: {len(pads)} whole pads, every one over {len(given) / len(pads):.1f} feed points on average")
     if not faults:
         notes.append(f"outline {width:.3f} x {height:.3f} um on the {args.bump_pitch:g} um bump pitch, "
                      + ", ".join(f"{rail} at {phase:g} + {args.bump_pitch:g}i um" for rail, phase in phases.items()))
