@@ -86,7 +86,7 @@ $(filter %.lef %.lib,$(tile_HANDOFF)): build/tile/views.odb
 	cp build/tile/views/$(@F) $@
 
 .PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-cts tile-route tile-final tile-views tile-handoff tile-picture tile-early tile-targets tile-prove
-all: tile-handoff
+all: handoff
 tile-synth: build/tile/synth.v
 tile-floorplan: build/tile/floorplan.odb
 tile-grid: build/tile/grid.odb
@@ -108,7 +108,7 @@ tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
 # every level to GDS and through sign-off, with the project's own checks
 # Each step runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_TARGETS := tile-signoff tile-targets tile-prove cluster-signoff cluster-targets \
-  flat-timing targets ir-sum four-state scan-shift-routed four-state-routed
+  flat-timing targets ir-sum four-state scan-shift-routed four-state-routed drop-in
 
 .PHONY: signoff tile-signoff cluster-signoff
 signoff:
