@@ -32,7 +32,10 @@ was a 3 um soft placement blockage along the memory's pin edge and a second one 
 corner, where the south pins' wires turn east, with global routing allowed to finish over a few
 gcells at 125%. The sign-off run of that layout failed slew on one pin only (a hold buffer on
 ``south_net1_tx_data[19]``, 326 ps), because hold repair ran after the slew repair, so slew is now
-repaired again after hold repair.
+repaired again after hold repair. Repairing hold without BUFx2 throughout then put 15 larger buffers
+on a receive path and missed setup by 12 ps, so only the port drivers are made BUFx4 after hold
+repair, and the few hold misses that this leaves are repaired again without BUFx2. That layout
+(tile_outline_10, commit 2f449eb) is SIGNOFF PASS in run tile_signoff_8.
 
 .. code-block:: text
 
@@ -40,6 +43,8 @@ repaired again after hold repair.
    [ERROR GRT-0116] Global routing finished with congestion.
    [WARNING DRT-9910] 49 violations are left after 13 rounds; this layout does not close.
    fail slew/func/SS: 1 pins over; worst hold3506/Y 0.3263 ns (at most 0.32)
+   fail output_hold/func/FF: -0.004025 ns (at least 0), g_network[1].u_tx.tx_data[41]$_DFFE_PP_/QN to south_net2_tx_data[9]
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Figures
 -------
@@ -50,12 +55,19 @@ figure                       before (09f60b1)      after (this layout)
 outline                      55.944 x 104.22 um    61.992 x 94.5 um
 die area                     5,830 um2             5,858 um2
 start utilization            52.6%                 53% (floorplan stage)
-placed standard cells        15,913                15,243
-hold buffers                 2,989                 2,202
+placed standard cells        15,913                15,475
+hold buffers                 2,989                 2,434
 repeaters                    1,276                 1,463
 clock tree cells             225                   208
+sign-off                     PASS (tile_signoff_5) PASS (tile_signoff_8)
+setup, hold slack (SS, FF)   +28.2 ps, +7.2 ps     +16.0 ps, +9.1 ps
 routed, DRC markers          0                     0
 ===========================  ====================  =====================
 
 The cell classes come from ``scripts/cell_classes.py`` on each routed layout. The sign-off figures
-of the final layout are in runs/signoff.csv.
+of the final layout are in runs/signoff.csv. The tile's own DRC run takes the memories, which have no
+layout, as their LEF pins, so the 96 nm M4 pads of the two-cut V4 arrays stood on the memories'
+96 nm rails there. The cluster's run reads the tile's GDS, in which the memories are empty, so the
+same pads stood alone and broke M4.W.3 (873 markers in run cluster_signoff_1). The grid now uses
+one row of cuts on the memories' rails, whose pad is legal on its own. The tile's run still cannot
+judge the metal of a memory outline alone, so the cluster's run is the one that shows it.
