@@ -19,3 +19,5 @@ tile_outline_1,0f8d95a,placement,51.5,0,,0,,3559,
 tile_outline_10,2f449eb,routing,11.8,0,9.4,0,0,3827,15475
 cluster_outline_1,d949ab4,clock tree repair,-176.4,-9468,10.0,,,,
 cluster_outline_5,2f449eb,routing,10.6,0,9.8,0,0,8250,68615
+cluster_signoff_2,2f449eb,sign-off,-143.1,,1.0,0,653,8250,68615
+tile_signoff_8,2f449eb,sign-off,16.0,0,9.1,0,0,3827,15475
