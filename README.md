@@ -7,7 +7,7 @@ of 32-bit source-synchronous links. The eight tiles stand in four mirrored pairs
 spine, which holds the per-tile clock dividers, a gateway between the tiles and two 64-bit
 AXI4-Stream ports on the fabric clock, and the register stations of a 288-bit pass-through bus.
 
-![Routed cluster: eight tiles about the spine, gateway at the south end](doc/images/cluster_routed.png)
+![Routed cluster, 200 x 400 um: eight tiles about the spine, gateway links beside the tiles, dispatch at mid-height, stream buffers at the south end](doc/images/cluster_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (partitioning, clocking, floorplan and the
 derived margins) and [doc/interface.rst](doc/interface.rst) (ports, registers, link and load
@@ -19,35 +19,40 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 Figures come from the sign-off command or the project's own checks, on the runs named in
 [runs/runs.csv](runs/runs.csv), and slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless
 stated. The memory macros have typical views only, so figures that rest on them are estimates.
+The layout is the 200 x 400 um outline of commit 2f449eb (runs tile_outline_10 and
+cluster_outline_5).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| function | testbench passes, RTL and netlists | 12 of 12 runs, cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_5, 09f60b1; cluster_gatesim_2, ea62871 |
-| sustained stream | at least 500 words per 1,000 cycles | 985 | tile_signoff_5, 09f60b1 |
-| mutants | 26 of 30 caught, 14 of 20 in control | 26 of 30 and 18 of 20 (seed 1); 29 of 30 and 20 of 20 with seed 2 before the scan_out check was dropped | CI run, ea62871 (16.5 minutes); seed 2 at 4fcf82f |
-| coverage | 90% of lines and branches | passes at both levels | tile_signoff_5; CI run, ea62871 |
-| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +28.2 ps, hold +7.2 ps, both modes, SS, TT, FF | tile_signoff_5, 09f60b1 |
-| cluster clock, top | as above, fabric clock 1.0 GHz | func: setup +17.5 ps, hold +6.7 ps; shift: hold -30.7 ps on 105 bus inputs | cluster_signoff_1, 9da0e02 |
-| flat timing, 8 placements | every mode and corner, ports within budget | func meets; 8 network-2 input rows up to 70 ps outside the tile budget; shift hold -9 ps | checks_2 |
-| `full` paths | at most 2.5 ns flat | 975 ps worst | checks_2 |
-| cells | about 209,000 | 186,161 (8 x 15,913 + 58,857) | checks_2 |
-| SRAM macros | 42 | 42 | checks_2 |
-| tile size | 24,000 cells planned | 11,287 synthesized, 15,913 placed | tile_signoff_5 |
-| spine size | 17,000 cells planned | 28,413 synthesized, 58,857 placed | cluster_signoff_1 |
-| SLVT share | at most 28% | 11.3% | checks_2 |
-| tile utilization | 53% at the start | 52.6% | checks_2 |
-| outline | about 1:2 | 219.6 x 439.0 um, 1:2.00 | checks_2 |
-| channels | at most 10 um | 4.0 um | checks_2 |
-| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; checks_2 |
-| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.71%; cluster 3.18%; sum 3.72% | tile_signoff_5; cluster_power_1 |
-| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC 873 M4.W.3 markers in the tiles' grid vias | tile_signoff_5; cluster_decks_1 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster FAIL | tile_signoff_5; cluster_signoff_1 |
+| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_8; cluster_signoff_2, 2f449eb |
+| sustained stream | at least 500 words per 1,000 cycles | 985 | tile_signoff_8, 2f449eb |
+| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 18 of 20 (seed 1); survivor 6 shown equivalent, 8, 26, 108 and 110 remain | survivors_1, 5d9fb6a; CI run, 2f449eb |
+| coverage | 90% of lines and branches | passes at both levels | tile_signoff_8; cluster_signoff_2, 2f449eb |
+| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +16.0 ps, hold +9.1 ps, both modes, SS, TT, FF | tile_signoff_8, 2f449eb |
+| cluster clock, top | as above, fabric clock 1.0 GHz | register paths: setup +28.8 ps, hold +1.0 ps, both modes; outputs: setup -143.1 ps on 71 of 1,482, behind hold buffers from shift | cluster_signoff_2, 2f449eb |
+| flat timing, 8 placements | every mode and corner, ports within budget | every tile port within budget in all placements, modes and corners; setup -116.7 ps on the same output, shift hold -57.7 ps at FF on a receive FIFO's scan input | flat-timing on tile_signoff_8 and cluster_signoff_2 |
+| `full` paths | at most 2.5 ns flat | 723 ps worst (gateway to tile) | flat-timing on tile_signoff_8 and cluster_signoff_2 |
+| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet; links and bus close at SS, TT and FF (worst setup +118.9 ps, hold +162.4 ps); 186 stream, clock and test pins on the south edge face no partner | drop_in_2, 2f449eb |
+| cells | about 209,000 | 192,415 (8 x 15,475 + 68,615) | targets_3, 2f449eb |
+| SRAM macros | 42 | 42 | targets_3 |
+| tile size | 24,000 cells planned | 11,283 synthesized, 15,475 placed | tile_signoff_8 |
+| spine size | 17,000 cells planned | 28,188 synthesized, 68,615 placed | cluster_outline_5 |
+| SLVT share | at most 28% | 8.2% | targets_3 |
+| tile utilization | 53% at the start | 52.2% | targets_3 |
+| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets_3; tile_signoff_8 |
+| channels | at most 10 um | 3.996 um | targets_3 |
+| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets_3 |
+| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 3.84%, 3.61% with each tile's 27.2 mW; sum 4.35%, 4.48% | tile_signoff_8; cluster_signoff_2 |
+| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC 653 markers of M4.W.3 on the memories' rails inside the tiles | tile_signoff_8; cluster_signoff_2 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster FAIL (slack, electrical, clocks, ir, drc; every miss in `signoff/pending`) | tile_signoff_8; cluster_signoff_2, 2f449eb |
 
-The tile is signed off. The cluster is not: its misses stand in `signoff/pending`, each with its
-figure, and the records in [runs/](runs/) give their causes. The cluster's only whole run predates
-the tile's passing run and the cluster's constraint and configuration fixes, so it is to be run
-again. The RTL is frozen at commit 7056033 (the link receiver's write pointer); later RTL changes
-need a reason recorded in `runs/`.
+The tile is signed off. The cluster is not: its five misses (output setup, slew at the tiles' south
+outputs, clock slew on the fabric tree, static drop over the tiles, and M4.W.3 on the memories'
+rails) stand in `signoff/pending`, each with its figure and cause, and the records in
+[runs/](runs/) give the fixes that they point to. The drop-in check finds that the south edge's
+stream, clock and test pins face no partner in a stacked column. No release has been made, since
+neither `make signoff` nor the release bars pass. The RTL is frozen at commit 7056033
+(the link receiver's write pointer); later RTL changes need a reason recorded in `runs/`.
 
 ## Building and testing
 
@@ -69,11 +74,13 @@ of both levels, and the floorplan and scan target check.
 | command | result |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
-| `make` | both levels from RTL to their hand-off views |
+| `make` | both levels from RTL to their hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin map) in `build/handoff` |
+| `make pin-map`, `make drop-in` | the cluster pin map from the routed DEF, and the check that abutted copies meet and close |
 | `make signoff` | every level rebuilt to GDS, then the sign-off command and the project's own checks |
 | `make model` | the link model check (needs the `rumur` package, outside CI) |
 | `make four-state`, `make scan-shift` | the four-state reset run and the scan shift through every chain |
 | `make flat-timing`, `make targets` | flat timing across both levels, and the targets the sign-off command does not measure |
+| `make cells-by-class` | the placed cells of both levels by the flow step that added them |
 
 ## Repository
 
