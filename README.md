@@ -26,8 +26,8 @@ cluster_outline_5).
 |---|---|---|---|
 | function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_8; cluster_signoff_2, 2f449eb |
 | sustained stream | at least 500 words per 1,000 cycles | 985 | tile_signoff_8, 2f449eb |
-| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 18 of 20 (seed 1); survivor 6 shown equivalent, 8, 26, 108 and 110 remain | survivors_1, 5d9fb6a; CI run, 2f449eb |
-| coverage | 90% of lines and branches | passes at both levels | tile_signoff_8; cluster_signoff_2, 2f449eb |
+| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 18 of 20 (seed 1); survivor 6 shown equivalent by a proof outside the sign-off command, 8, 26, 108 and 110 remain (runs/mutant_survivors_1.rst) | cluster_signoff_2, 2f449eb; survivors_1, 5d9fb6a |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_2, 2f449eb |
 | cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +16.0 ps, hold +9.1 ps, both modes, SS, TT, FF | tile_signoff_8, 2f449eb |
 | cluster clock, top | as above, fabric clock 1.0 GHz | register paths: setup +28.8 ps, hold +1.0 ps, both modes; outputs: setup -143.1 ps on 71 of 1,482, behind hold buffers from shift | cluster_signoff_2, 2f449eb |
 | flat timing, 8 placements | every mode and corner, ports within budget | every tile port within budget in all placements, modes and corners; setup -116.7 ps on the same output, shift hold -57.7 ps at FF on a receive FIFO's scan input | flat-timing on tile_signoff_8 and cluster_signoff_2 |
