@@ -320,16 +320,16 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        700 to 300 um, which at the plan's wire figures saves about 160 ps against the 176 ps miss
        of the trial at the south end, so the path could still miss.
      - high
-     - No RTL change while the layout meets the path. The repaired and routed cluster with the
-       box at mid-height met setup on every path in the layout flow's own timing, and sign-off
-       judges it. A registered grant would be the fix if it missed.
-     - cluster sign-off timing, setup in ``func``
+     - No RTL change while the layout meets the path. With the box at mid-height the cluster's
+       whole run meets setup on every register path at SS (+28.8 ps). A registered grant would
+       be the fix if it missed.
+     - cluster sign-off timing, setup in ``func`` (run cluster_signoff_2, register paths pass)
    * - D2
      - The paths between the stream buffers at the south end and the box (about 190 um) and from
        row 0 through the box back to the outbound buffer are about 340 um, as long as before.
      - medium
      - No change, as for D1. These paths carry less logic than the arbiter's round trip.
-     - cluster sign-off timing, setup in ``func``
+     - cluster sign-off timing, setup in ``func`` (run cluster_signoff_2, register paths pass)
    * - D3
      - The plan placed each link strip both below the divider and centred on the clock pin, and
        only the second fits the rows.
