@@ -120,3 +120,14 @@ phase against the cluster must repeat the cluster's drop analysis.
 
 Of the 3% static drop allowed from the feed points to any cell, the cluster takes 2.0% and each
 tile 1.0%. The drop from the package to the bumps is the chip's.
+
+Estimates
+---------
+
+The kit's memories (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_32x46`` and
+``fakeregfile_64x64``) have a typical timing view only, which is derated by 10% at the slow and
+fast corners, and no layout. Every timing figure on a path through a memory, and the tile views'
+arcs that include one, are therefore estimates. So are power and static drop, which take the
+memories' power from the requirements' figures and each tile's current from the tile's own
+sustained-workload run (27.2 mW a tile). The memories' metal is their LEF pins and obstructions
+alone, so the DRC figures do not cover what a memory's layout would add.
