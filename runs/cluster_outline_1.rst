@@ -11,7 +11,7 @@ Cause and fix, run by run
 -------------------------
 
 The first floorplan grew each link strip downwards from its tile's divider, and row 0's strip ran
-off the die (``DPL-0036``, 488 sites short). The strips are now centred on each tile's clock pin.
+off the die, and detailed placement came 488 sites short. The strips are now centred on each tile's clock pin.
 The pin placer then moved 59 north, south and bus pins one to three tracks off their partners'
 places, away from the supply straps that reached the die edge. The core is now inset 4 rows and 18
 sites from every edge, which keeps every grid shape off the edge (the abstract of the earlier
@@ -22,7 +22,7 @@ receive FIFO through the arbiter at the south end and back to another row's FIFO
 ``g_link[6].u_receiver.head_count[0]`` to ``g_link[3].u_receiver.head_word[0][2]``, 1,218 ps of data
 path over about 700 um. The dispatch and arbiter now stand at mid-height, which shortens that
 round trip to about 300 um, and repair met setup with 6 ps to spare. Hold repair in ``shift`` then
-overfilled the link strips at 60% (``DPL-0036``, 799 sites short), so the strips are filled to 45%
+overfilled the link strips at 60% (detailed placement 799 sites short), so the strips are filled to 45%
 and the dispatch box to 35%.
 
 The fabric tree left the stations at y = 100 um about 100 ps before those at y = 300 um (leaf means
@@ -36,10 +36,10 @@ on the routed database repairs what is left on extracted parasitics (41 buffers,
 
 .. code-block:: text
 
-   [ERROR DPL-0036] Detailed placement failed, 488 sites short
-   -224.94 slack (VIOLATED)  u_tile_w1/south_net1_tx_data[31] to u_tile_w0/north_net1_rx_data[31] (1.0 ns bound)
-   -176.36 worst setup after repair, u_gateway.g_link[6].u_receiver.head_count[0] to u_gateway.g_link[3].u_receiver.head_word[0][2]
-   fabric leaves: 65 from 172.6 to 249.3 ps, 37 more than 25 ps before 249.3 ps
+   path         slack     from, to
+   1.0 ns bound  -224.9 ps  u_tile_w1/south_net1_tx_data[31], u_tile_w0/north_net1_rx_data[31]
+   after repair  -176.4 ps  u_gateway.g_link[6].u_receiver.head_count[0], u_gateway.g_link[3].u_receiver.head_word[0][2]
+   fabric tree leaf means 172.6 to 249.3 ps, 37 of 65 leaves more than 25 ps before the latest
 
 The 1.0 ns bound between ``clk_cluster`` and the receive clocks failed on the tiles' views, which
 time one side's data against another side's receive clock (a setup arc of 534 ps). The switch

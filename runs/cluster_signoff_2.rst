@@ -55,8 +55,12 @@ is 4.35% (VDD) and 4.48% (VSS) against 3%. The targets, the scan shift through e
 routed netlists and the four-state runs pass, and the drop-in check fails on the south edge's
 stream, clock and test pins (run handoff_2).
 
-The fixes that the causes point to, not yet built: take the receive FIFOs' test clock from a point of
-the clk_cluster tree that puts them at the other registers' arrival, so that the shift outputs need
-no padding, and keep the hold ECO off paths with little func setup slack; a fixed VIA45 on the
-memories' rails; BUFx12f delay buffers on the fabric tree; stronger drive at the tiles' south
-outputs; and wider or denser M6 and M7 straps over the tiles.
+The fixes that the causes point to, none of them built yet:
+
+- the receive FIFOs' test clock taken from a point of the clk_cluster tree that puts them at the
+  other registers' arrival, so that the shift outputs need no padding, and a hold ECO that leaves
+  paths with little func setup slack alone
+- a fixed VIA45 (24 nm M4 pad) on the memories' rails
+- BUFx12f delay buffers on the fabric tree
+- stronger drive at the tiles' south outputs
+- wider or denser M6 and M7 straps over the tiles

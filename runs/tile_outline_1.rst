@@ -40,8 +40,6 @@ repair, and the few hold misses that this leaves are repaired again without BUFx
 .. code-block:: text
 
    fail slew/func/SS: 9 pins over; worst g_network[0].u_tx.u_full_sync.stage_2[3]$_DFF_P_/D 0.3912 ns (at most 0.32)
-   [ERROR GRT-0116] Global routing finished with congestion.
-   [WARNING DRT-9910] 49 violations are left after 13 rounds; this layout does not close.
    fail slew/func/SS: 1 pins over; worst hold3506/Y 0.3263 ns (at most 0.32)
    fail output_hold/func/FF: -0.004025 ns (at least 0), g_network[1].u_tx.tx_data[41]$_DFFE_PP_/QN to south_net2_tx_data[9]
    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
