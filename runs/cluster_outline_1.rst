@@ -31,8 +31,8 @@ the fabric tree more than 25 ps before the latest takes a delay buffer in front 
 which left the leaf means between 248 and 293 ps with 28 buffers. The shift hold that the func
 repairs and routing took back (-30.7 ps on the northbound bus inputs in cluster_signoff_1) is
 mended twice: the shift stage repairs those inputs against a 40 ps earlier change, and a hold ECO
-on the routed database repairs what is left on extracted parasitics (41 buffers, -20.8 ps to
-+6.4 ps in its own timing on an earlier layout of this series).
+on the routed database repairs what is left on extracted parasitics (3,053 buffers, -92.3 ps to
++6.6 ps in its own timing on the final layout of this series).
 
 .. code-block:: text
 
