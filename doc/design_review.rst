@@ -253,7 +253,7 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        80,078 um2, a miss on the first run.
      - medium
      - The goal is 84,000 um2. The die is 200 x 400 um on the bump pitch, and the core holds
-       1,481 rows of 3,703 sites, which the plan states.
+       1,473 rows of 3,667 sites inset from the edges, which the plan states.
      - sign-off goal ``die_area_um2`` (cluster sign-off)
    * - O3
      - In a 66 um spine the gateway fence, with both 64x64 buffers and every receive FIFO,

@@ -273,7 +273,7 @@ item                plan
 ==================  ==========================================================================
 cluster outline     200 x 400 um (80,000 um2), 1:2, both sides on the 50 um bump pitch. A 5 um
                     ring for port buffers, four tile rows with 4 um channels, and a 66.016 um
-                    spine. The core holds 1,481 rows of 0.27 um and 3,703 sites of 0.054 um
+                    spine. The core holds 1,473 rows of 0.27 um and 3,667 sites of 0.054 um
 tile outline        61.992 x 94.5 um (5,858 um2), 1,148 sites by 350 rows
 layers              tiles M1 to M5. Top signals M1 to M7, over the tiles on M6 and M7 only. M8
                     and M9 carry the top's supply straps
@@ -282,8 +282,11 @@ supply              one supply (VDD, VSS) fed from the chip's bumps at a 50 um p
 
 The height is 2 x 5 + 4 x 94.5 + 3 x 4 = 400 um, and the width is 2 x (5 + 61.992) + 66.016 =
 200 um. Both are whole multiples of the bump pitch, so every copy of the cluster in the chip sees
-the bumps at the same places. The die is not a whole number of rows or sites, and the rows stop
-0.13 um short of the north edge inside the ring, which holds no cells.
+the bumps at the same places. The die is not a whole number of rows or sites. The core starts 4
+rows (1.08 um) and 18 sites (0.972 um) in from the south-west corner, so that no rail, strap or
+via of the grid reaches an edge where an abutted copy begins, and holds 1,473 rows of 3,667 sites
+(the ring at the north edge keeps 1.2 um). The tiles are placed on the M4 and M5 track grid, which
+sets the channels to 3.996 um and the spine to 65.976 um.
 
 The first layout had a 55.944 x 104.22 um tile, and the spine was widened to 97.7 um to keep 1:2
 (219.6 x 439.0 um, 96,400 um2). Its spine was about 19% cells north of the gateway. The tile now
