@@ -32,16 +32,16 @@ cluster_outline_5).
 | cluster clock, top | as above, fabric clock 1.0 GHz | register paths: setup +28.8 ps, hold +1.0 ps, both modes; outputs: setup -143.1 ps on 71 of 1,482, behind hold buffers from shift | cluster_signoff_2, 2f449eb |
 | flat timing, 8 placements | every mode and corner, ports within budget | every tile port within budget in all placements, modes and corners; setup -116.7 ps on the same output, shift hold -57.7 ps at FF on a receive FIFO's scan input | flat-timing on tile_signoff_8 and cluster_signoff_2 |
 | `full` paths | at most 2.5 ns flat | 723 ps worst (gateway to tile) | flat-timing on tile_signoff_8 and cluster_signoff_2 |
-| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet; links and bus close at SS, TT and FF (worst setup +118.9 ps, hold +162.4 ps); 186 stream, clock and test pins on the south edge face no partner | drop_in_2, 2f449eb |
-| cells | about 209,000 | 192,415 (8 x 15,475 + 68,615) | targets_3, 2f449eb |
-| SRAM macros | 42 | 42 | targets_3 |
+| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet; links and bus close at SS, TT and FF (worst setup +118.9 ps, hold +162.4 ps); 186 stream, clock and test pins on the south edge face no partner | handoff_2, 2f449eb |
+| cells | about 209,000 | 192,415 (8 x 15,475 + 68,615) | make targets on 2f449eb |
+| SRAM macros | 42 | 42 | make targets on 2f449eb |
 | tile size | 24,000 cells planned | 11,283 synthesized, 15,475 placed | tile_signoff_8 |
 | spine size | 17,000 cells planned | 28,188 synthesized, 68,615 placed | cluster_outline_5 |
-| SLVT share | at most 28% | 8.2% | targets_3 |
-| tile utilization | 53% at the start | 52.2% | targets_3 |
-| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets_3; tile_signoff_8 |
-| channels | at most 10 um | 3.996 um | targets_3 |
-| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets_3 |
+| SLVT share | at most 28% | 8.2% | make targets on 2f449eb |
+| tile utilization | 53% at the start | 52.2% | make targets on 2f449eb |
+| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | make targets on 2f449eb; tile_signoff_8 |
+| channels | at most 10 um | 3.996 um | make targets on 2f449eb |
+| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; make targets on 2f449eb |
 | IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 3.84%, 3.61% with each tile's 27.2 mW; sum 4.35%, 4.48% | tile_signoff_8; cluster_signoff_2 |
 | DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC 653 markers of M4.W.3 on the memories' rails inside the tiles | tile_signoff_8; cluster_signoff_2 |
 | sign-off | SIGNOFF PASS at both levels | tile PASS; cluster FAIL (slack, electrical, clocks, ir, drc; every miss in `signoff/pending`) | tile_signoff_8; cluster_signoff_2, 2f449eb |
