@@ -14,6 +14,7 @@ tile_PARAMETERS :=
 tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/scan_swap.tcl
 tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
 tile_cts_SCRIPTS := tools/clock_tree.tcl flow/tile/cts.tcl
+tile_route_SCRIPTS := tools/routed_repair.tcl flow/tile/route.tcl
 tile_views_SCRIPTS := flow/tile/views.tcl
 
 $(eval $(call level_synthesis,tile))

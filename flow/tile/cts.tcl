@@ -130,9 +130,13 @@ report_clock_latency
 
 # repair at the slow and fast corners
 # A hold margin of 6 ps is kept because hold inside the tile reads 4 to 6 ps worse in flat timing.
+# The output port nets are held, so that hold delay goes in ahead of each port's BUFx6f.
 repair_design
 repair_timing -setup
+set port_nets [get_nets -of_objects [all_outputs]]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin 6
+unset_dont_touch $port_nets
 detailed_placement
 global_connect
 check_placement -verbose

@@ -19,10 +19,43 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # memories: their supply pins are M4 stripes under the core's M5 straps
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -halo 1.0
-# one row of cuts: two rows make a 96 nm M4 pad, which the deck forbids once the memory outline is empty in the GDS
 add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 
 pdngen
+
+# memory rail vias
+# The generated M4 to M5 via on a memory rail takes an M4 pad as tall as the rail (96 nm, four times
+# the minimum width), which the deck forbids once the memory outline is empty in the GDS. Each one is
+# replaced by a via of the same bar cut whose M4 pad is only the cut's 24 nm.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set rail_via [odb::dbVia_create $block via45_memory_rail]
+foreach layer {M4 V4 M5} {
+  odb::dbBox_create $rail_via [[ord::get_db_tech] findLayer $layer] -108 -12 108 12
+}
+set tall_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] == "NULL"} {
+        continue
+      }
+      foreach shape [[$box getBlockVia] getBoxes] {
+        if {[$shape getTechLayer] == $m4 && [$shape getDY] > 72} {
+          lappend tall_vias [list $swire $box]
+        }
+      }
+    }
+  }
+}
+foreach item $tall_vias {
+  lassign $item swire box
+  set center [$box getViaXY]
+  odb::dbSBox_create $swire $rail_via {*}$center STRIPE
+  odb::dbSBox_destroy $box
+}
+puts "memory rail vias replaced: [llength $tall_vias]"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

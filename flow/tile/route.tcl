@@ -26,26 +26,16 @@ global_route -start_incremental
 # came out up to 70 ps over it once extracted (run tile_signoff_6)
 repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup
-# output drivers
-# A BUFx2 hold buffer at an output port drives the south pins' 42 um of M5 across the memories, and
-# one reached 335 ps of slew once extracted (run tile_signoff_7). Every port's BUFx2 driver becomes a
-# BUFx4 after hold repair, and the few hold misses that this leaves are repaired again without
-# BUFx2, so that no weak driver comes back at a port.
-proc strengthen_port_drivers {} {
-  foreach port [all_outputs] {
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
-      set inst [get_cells -of_objects $pin]
-      if {[string match BUFx2_* [get_property [get_lib_cells -of_objects $inst] name]]} {
-        replace_cell $inst BUFx4_ASAP7_75t_R
-      }
-    }
-  }
-}
+
+# hold repair
+# Hold buffers placed at an output port drove the south pins' wires across the memories themselves,
+# and one reached 352 ps of slew at the cluster's load (run cluster_signoff_2). The port nets are held
+# during hold repair, so that the delay goes in ahead of each port's BUFx6f and that buffer drives
+# the pin.
+set port_nets [get_nets -of_objects [all_outputs]]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin 6
-strengthen_port_drivers
-set_dont_use BUFx2_ASAP7_75t_R
-repair_timing -hold -hold_margin 6
-unset_dont_use BUFx2_ASAP7_75t_R
+unset_dont_touch $port_nets
 repair_design -slew_margin 35 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -67,6 +57,15 @@ check_antennas -report_file $reports/antenna_global.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
   -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
+
+# repair on extracted wires
+# Hold delay sized on global routes came out up to 60 ps over at the fast corner once routed, on the
+# FIFOs' write data behind the switch, which cost those paths 30 ps of setup at the slow corner. The
+# routed design is extracted, repaired, routed and extracted again, with the port nets still held.
+set_dont_touch $port_nets
+source tools/routed_repair.tcl
+routed_repair 10 6 M5
+unset_dont_touch $port_nets
 
 # fill
 # Only plain fillers go in after routing, because decap cells can break spacing to the wires. Each

@@ -22,6 +22,12 @@ set ::clock_tree_built 1
 read_sdc $views/views_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(BUILD)/route.spef
+
+# the registers' mean clock arrival, at which the cluster aims each tile's clock pin
+set file [open $views/dspc_tile_clock_$corner.tcl w]
+puts $file "set tile_clock_mean($corner) [mean_clock_arrival clk $corner]"
+close $file
+
 write_timing_model -corner $corner -library_name dspc_tile_$corner $views/dspc_tile_$corner.lib
 
 # the abstract blocks every layer that the tile uses
