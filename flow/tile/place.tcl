@@ -13,8 +13,48 @@ source flow/tile/scan_stitch.tcl
 # port buffers
 # The south pins stand over the memories, 42 um of M5 from the nearest cell, so every output is
 # driven by a strong buffer that holds the slew at the pin within the limit under the cluster's load.
+# The repairs after this step sized some of them down to BUFx2 (393 ps of slew at the cluster's load),
+# so the output buffers are held.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
+foreach port [all_outputs] {
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+}
+
+# south output buffers above the memories
+# A south pin over the memories is reached only by M5 straight down across them. With its buffer
+# placed by the logic, beside the memories, the router took one such net round the instruction memory
+# (about 150 um, 341 ps of slew at the cluster's load). Each of these buffers stands right above the
+# memories at its pin's x, so that it drives one M5 wire down to the pin.
+set block [ord::get_db_block]
+set die_bottom [[$block getDieArea] yMin]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$bterm getIoType] ne "OUTPUT" || [$box yMin] != $die_bottom} {
+    continue
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set top ""
+  foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$bounds xMin] <= $x && $x <= [$bounds xMax]} {
+      set top [$bounds yMax]
+    }
+  }
+  if {$top eq ""} {
+    continue
+  }
+  foreach pin [[$bterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set buffer [$pin getInst]
+      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $top
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+puts "south output buffers above the memories: $moved"
 
 # electrical repair, then timing at the slow corner with ideal clocks
 estimate_parasitics -placement
