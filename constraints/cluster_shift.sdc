@@ -51,6 +51,54 @@ foreach port [all_outputs] {
 set_output_delay {*}$cluster -max 2000 $data_outputs
 set_output_delay {*}$cluster -min 0 $data_outputs
 
+# receive sides of the tiles
+# A tile's views time each side's data and valid against the receive clocks of every side, and inside
+# the cluster most of those clocks are clk_cluster forwarded by another tile or by the gateway. The
+# switch takes data and clock from one side with one select register, so data that enters one side is
+# never captured by another side's clock (bench run +test=switch_quiet). Each receive clock pin that is
+# driven from inside the cluster gets a clock of its own, and between a side's data and another side's
+# clock setup is bounded at two periods and hold is not checked. Flat timing, where the tiles are no
+# leaf cells, resolves the select by case analysis instead.
+set tile_sides {north south spine outer}
+foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
+  if {[string is true -strict [get_property $tile is_hierarchical]]} {
+    continue
+  }
+  set tile_name [get_name $tile]
+  foreach net {1 2} {
+    set side_clocks {}
+    foreach side $tile_sides {
+      set pin [get_pins $tile_name/${side}_net${net}_rx_clk]
+      set port_driven 0
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[string match *_rx_clk [get_name $start]] && [llength [get_ports -quiet [get_name $start]]]} {
+          set port_driven 1
+          set clock [get_clocks -quiet [get_name $start]]
+        }
+      }
+      if {!$port_driven} {
+        set name ${tile_name}_${side}_net${net}_rx_clk
+        create_generated_clock -name $name -source [get_ports clk_cluster] -master_clock clk_cluster -divide_by 1 $pin
+        set_clock_uncertainty -setup 40 [get_clocks $name]
+        set_clock_uncertainty -hold 8 [get_clocks $name]
+        set clock [get_clocks $name]
+      }
+      if {[llength $clock]} {
+        dict set side_clocks $side $clock
+      }
+    }
+    foreach side $tile_sides {
+      set data [get_pins "$tile_name/${side}_net${net}_rx_data* $tile_name/${side}_net${net}_rx_valid"]
+      dict for {other clock} $side_clocks {
+        if {$other ne $side} {
+          set_multicycle_path -setup 2 -through $data -to $clock
+          set_false_path -hold -through $data -to $clock
+        }
+      }
+    }
+  }
+}
+
 # link inputs
 # In shift the link data and valid inputs reach only the tiles' receive FIFOs and the data pins of registers that load their scan inputs, so they are taken as asynchronous there. The tiles' views would time them against the tile clock, which arrives a tile's insertion delay after the spine's mean.
 set_max_delay 1000 -ignore_clock_latency -from $link_inputs

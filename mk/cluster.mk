@@ -7,7 +7,7 @@ TILE_LEF ?= build/tile/views/dspc_tile.lef
 TILE_LIB ?= build/tile/views/dspc_tile_SS.lib
 export TILE_LEF TILE_LIB
 
-build/tile/views/dspc_tile.lef build/tile/views/dspc_tile_SS.lib: build/tile/views.odb ;
+build/tile/views/dspc_tile.lef build/tile/views/dspc_tile_SS.lib build/tile/views/dspc_tile_clock_SS.tcl build/tile/views/dspc_tile_clock_FF.tcl: build/tile/views.odb ;
 
 # spine synthesis, with the tile as a black box seen through its Liberty
 cluster_RTL := $(if $(wildcard $(cluster_DESIGN)),$(call json_list,$(cluster_DESIGN),files))
@@ -36,7 +36,8 @@ TILE_LIBS = $(foreach corner,SS TT FF,$(subst _SS.lib,_$(corner).lib,$(TILE_LIB)
 
 $(eval $(call layout_stage,cluster,floorplan,build/cluster/synth.v $(TILE_LEF) $(TILE_LIB)))
 $(eval $(call layout_stage,cluster,place,build/cluster/floorplan.odb $(TILE_LEF) $(TILE_LIB)))
-$(eval $(call layout_stage,cluster,cts,build/cluster/place.odb $(TILE_LEF) $(TILE_LIBS)))
+TILE_CLOCK = $(subst _SS.lib,_clock_SS.tcl,$(TILE_LIB)) $(subst _SS.lib,_clock_FF.tcl,$(TILE_LIB))
+$(eval $(call layout_stage,cluster,cts,build/cluster/place.odb $(TILE_LEF) $(TILE_LIBS) $(TILE_CLOCK)))
 $(eval $(call layout_stage,cluster,repair,build/cluster/cts.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,shift,build/cluster/repair.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,route,build/cluster/shift.odb $(TILE_LEF) $(TILE_LIBS)))

@@ -161,7 +161,8 @@ foreach {pin root} $memory_pins {
 # The fabric tree's root stands by its port at the south edge, and the tree builder left the stations
 # at a quarter of the height about 100 ps before those at three quarters. Each leaf net of the fabric
 # tree more than 25 ps before the latest leaf, as the tree was built, gets a buffer in front of its
-# loads, round after round. A buffer adds 20 to 40 ps, so no leaf passes the latest by more than 15.
+# loads, round after round. A BUFx12f adds about 20 ps, so no leaf passes the latest by more than 15.
+# Each one drives a whole leaf net, and BUFx4 there gave up to 121 ps of slew (run cluster_signoff_2).
 set ::clock_tree_built 1
 proc fabric_leaves {} {
   set leaves {}
@@ -189,11 +190,63 @@ for {set round 0} {$round < 8} {incr round} {
   }
   foreach net [dict keys $early] {
     insert_buffer -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
-      -buffer_cell BUFx4_ASAP7_75t_R -buffer_name fabric_delay_$delays -net_name fabric_delay_$delays
+      -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name fabric_delay_$delays -net_name fabric_delay_$delays
     incr delays
   }
 }
 puts "fabric delay buffers: $delays"
+
+# tile clocks at the spine's mean arrival
+# The tree builder left the tiles' registers 45 to 170 ps before the spine's mean arrival at the slow
+# corner, so the tiles' outputs changed before the spine's registers clocked and shift's hold repair
+# padded them (run cluster_signoff_2). A chain of buffers scales less from the slow to the fast corner
+# than the spine's tree, so no chain puts a tile at the mean at both corners: aimed at the slow
+# corner alone, the tiles came 120 ps late at the fast one and their scan inputs missed hold. Each
+# tile's clock pin gets a buffer in front, round after round, until the tile's registers are as far
+# after the spine's mean at the fast corner as they are before it at the slow one.
+source [file dirname $::env(TILE_LIB)]/dspc_tile_clock_SS.tcl
+source [file dirname $::env(TILE_LIB)]/dspc_tile_clock_FF.tcl
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dspc_tile"} {
+    lappend tile_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+proc tile_clock_offsets {pins} {
+  set slow_mean [mean_clock_arrival clk_cluster SS]
+  set fast_mean [mean_clock_arrival clk_cluster FF]
+  set offsets {}
+  foreach pin $pins {
+    set slow [expr {[get_property $pin arrival_max_rise] + $::tile_clock_mean(SS) - $slow_mean}]
+    set fast [expr {[get_property $pin arrival_min_rise] + $::tile_clock_mean(FF) - $fast_mean}]
+    dict set offsets [get_full_name $pin] [list $slow $fast]
+  }
+  return $offsets
+}
+set delays 0
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  dict for {pin offset} [tile_clock_offsets $tile_clock_pins] {
+    lassign $offset slow fast
+    if {$slow + $fast < -15.0} {
+      lappend early [get_pins $pin]
+    }
+  }
+  puts "tile clocks: [llength $early] early"
+  if {![llength $early]} {
+    break
+  }
+  foreach pin $early {
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name tile_clock_delay_$delays -net_name tile_clock_delay_$delays
+    incr delays
+  }
+}
+dict for {pin offset} [tile_clock_offsets $tile_clock_pins] {
+  puts [format "%s registers from the mean: %.1f ps at SS, %.1f ps at FF" $pin {*}$offset]
+}
+puts "tile clock delay buffers: $delays"
 
 join_regions
 detailed_placement
