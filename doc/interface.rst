@@ -206,6 +206,12 @@ halting one completes. ``halted`` stays 1 until the next load begins or the
 tile is reset, and falls at the first tile clock edge at which ``load`` is 1. While ``halted`` is 1, the tile takes every word that reaches
 either input FIFO and drops it, so its senders never stall behind it.
 
+The core issues one instruction each tile cycle. Every result is forwarded to
+the instructions behind it. An instruction that uses the result of a load or a
+multiplication directly before it waits one cycle, and no other dependent
+instruction waits. A division holds execute until its result is ready, and the
+network ports and byte and halfword stores stall as described below.
+
 Program counter and instruction memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
