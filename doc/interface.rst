@@ -308,8 +308,11 @@ starts it with a gateway register write (``LOAD``, below). The sequence is:
    raises ``load`` and holds back further words for the tile.
 2. On a rising edge of ``load``, at any time, the tile drops ``loading``, holds its
    core in reset, clears ``halted``, and forces network 2's input to the spine.
-3. The tile waits for words already in flight, discards every word in its
-   network 2 input FIFO, and sets the loader to expect an address word.
+3. From the next tile edge on, network 2's FIFO shows ``full`` on every
+   direction for the quiet period (see Switch). Once ``full`` has returned to
+   its computed value, the tile waits 4 of its cycles for words already in
+   flight, discards every word in its network 2 input FIFO, and sets the loader
+   to expect an address word.
 4. The tile raises ``loading``. Once the gateway has seen ``loading`` at 0 and
    then at 1, it drops ``load`` and releases the tile's words.
 5. The loader takes pairs of an address word and a data word from network 2.
