@@ -22,6 +22,7 @@ NAMED = [
     ("clock tree", re.compile(r"^test_clock_buffer$")),
     ("clock tree", re.compile(r"^test_delay_\d+$")),
     ("clock tree", re.compile(r"^fabric_delay_\d+$")),
+    ("clock tree", re.compile(r"^tile_clock_delay_\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("repeaters", re.compile(r"^(rebuffer|load_slew|max_length|input|output)\d+$")),
     ("rebuilt logic", re.compile(r"^remap\d+$")),
