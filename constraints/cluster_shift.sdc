@@ -60,16 +60,18 @@ set_output_delay {*}$cluster -min 0 $data_outputs
 # clock setup is bounded at two periods and hold is not checked. Flat timing, where the tiles are no
 # leaf cells, resolves the select by case analysis instead.
 set tile_sides {north south spine outer}
+set side_clocks {}
+set side_data {}
 foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
   if {[string is true -strict [get_property $tile is_hierarchical]]} {
     continue
   }
   set tile_name [get_name $tile]
   foreach net {1 2} {
-    set side_clocks {}
     foreach side $tile_sides {
       set pin [get_pins $tile_name/${side}_net${net}_rx_clk]
       set port_driven 0
+      set clock {}
       foreach start [get_fanin -to $pin -startpoints_only -flat] {
         if {[string match *_rx_clk [get_name $start]] && [llength [get_ports -quiet [get_name $start]]]} {
           set port_driven 1
@@ -83,19 +85,22 @@ foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
         set_clock_uncertainty -hold 8 [get_clocks $name]
         set clock [get_clocks $name]
       }
-      if {[llength $clock]} {
-        dict set side_clocks $side $clock
-      }
+      dict lappend side_clocks "$side $net" {*}$clock
+      dict lappend side_data "$side $net" {*}[get_pins "$tile_name/${side}_net${net}_rx_data* $tile_name/${side}_net${net}_rx_valid"]
     }
-    foreach side $tile_sides {
-      set data [get_pins "$tile_name/${side}_net${net}_rx_data* $tile_name/${side}_net${net}_rx_valid"]
-      dict for {other clock} $side_clocks {
-        if {$other ne $side} {
-          set_multicycle_path -setup 2 -through $data -to $clock
-          set_false_path -hold -through $data -to $clock
-        }
-      }
+  }
+}
+foreach key [dict keys $side_clocks] {
+  lassign $key side net
+  set other_data {}
+  foreach other $tile_sides {
+    if {$other ne $side} {
+      lappend other_data {*}[dict get $side_data "$other $net"]
     }
+  }
+  if {[llength [dict get $side_clocks $key]]} {
+    set_multicycle_path -setup 2 -through $other_data -to [dict get $side_clocks $key]
+    set_false_path -hold -through $other_data -to [dict get $side_clocks $key]
   }
 }
 

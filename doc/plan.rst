@@ -71,6 +71,15 @@ is the divide-by-1 case of ``func``. A new ratio is applied only while the tile'
 than its ratio gives. ``load``, ``loading`` and ``halted`` are timed on ``clk_cluster``, because
 the tile clock is a gated copy of it.
 
+The tree builder balances each divider's clock gate as a sink of its own, and left the tiles'
+registers, which stand a tile's insertion delay behind its clock pin (222 ps at SS and 113 ps at
+FF in run tile_signoff_9), 45 to 170 ps before the spine's mean arrival at the slow corner. Every
+tile output then changed before the spine's registers clocked, and hold repair in ``shift`` padded
+the outputs at the cost of their setup in ``func``. Buffers in front of each tile's clock pin now
+put the tile's registers about 25 ps after the spine's mean at SS and 30 ps before it at FF. A
+chain of buffers speeds up less from the slow to the fast corner than the spine's tree, so no chain
+puts a tile on the mean at both corners, and the error is split between them.
+
 Each transmitter direction forwards its tile clock through its own clock gate, enabled by the
 output register's valid. Every ``tx_clk`` port carries a generated clock of the sender's clock,
 and every ``rx_clk`` port is a clock of its own, asynchronous to all others. A tile takes up to
@@ -332,7 +341,9 @@ Link pins lie on their own side, with each link's clock pin centred in its data 
 pins (26.9 um) are centred on the 50 um of outer edge north of the memories. The north and south
 rows (280 pins at 0.192 um, 53.8 um) are centred on the core, and a north pin stands at the same
 x as the matching south pin, so vertical hops are straight. The south row's wires cross the
-memories on M5, which the memories leave free. Clock, reset, ``load``, ``loading``, ``halted``
+memories on M5, which the memories leave free. Every output port has a BUFx6f that no repair may
+resize, and each south output over the memories has it placed right above them at the pin's x,
+so that it drives one straight M5 wire of about 45 um to the pin. Clock, reset, ``load``, ``loading``, ``halted``
 and the scan ports are on the spine edge between the network-2 and network-1 pins. Mirroring
 reverses the pin order along the north and south edges but keeps the y order on the spine edge.
 
@@ -389,7 +400,16 @@ cluster's south-west corner in both x and y, so no bump row or column falls on a
 rail has 32 whole pads over the cluster. M5 straps at 1.08 um and M4 to M5 vias to every rail
 cross both 64x64 buffers, whose 2.0 mW each enter at their M4 rails. Tiles connect at their M5
 straps. The 3% static drop is shared 1.0% to the tile and 2.0% to the cluster, because the two
-levels' drops add. The cluster's grid carries the current of eight tiles and the spine over the
+levels' drops add.
+
+Each tile draws 27.2 mW on the sustained workload, 39 mA a rail, and the cluster's drop analysis
+takes that current in at one point of each of the tile's supply straps, at the tile's mid-height.
+Over the spine's M6 and M7 straps (0.288 um every 5.4 um and 0.544 um every 10.8 um for each rail)
+that row of vias gave 3.84% (run cluster_signoff_2). Over the tiles M6 and M7 therefore stand at
+twice the width and twice the density (0.576 um every 2.7 um and 1.088 um every 5.4 um for each
+rail), and M8 and M9 carry 1.5 um straps every 5 um for each rail with 1 um between them. The
+drop is then 1.42% on VDD and 1.89% on VSS (run cluster_signoff_3). Over the tiles the supply takes
+about half of M6 and 40% of M7. The cluster's grid carries the current of eight tiles and the spine over the
 whole height, while each tile's grid is short and dense. The drop is analysed with the sustained
 workload's activity and macro powers of 4.0 mW (256x64), 2.5 mW (256x32), 1.2 mW (32x46) and 2.0
 mW (64x64).
