@@ -57,57 +57,55 @@ foreach port [get_ports *_tx_clk] {
   set_output_delay -clock [get_name $port] -min 0 $outputs
 }
 
-# receive sides of the tiles
-# A tile's views time each side's data and valid against the receive clocks of every side, and inside
-# the cluster most of those clocks are clk_cluster forwarded by another tile or by the gateway. The
+# receive clocks against the others
+# The tile's views time each side's inputs against the receive clocks of every side and against the
+# tile clock, which the switch never selects together. No path of this level crosses between a
+# receive clock and another clock, so between each such pair setup is bounded at two periods and
+# hold is not checked.
+set receive_clocks [get_clocks *_rx_clk]
+foreach clock [concat [get_clocks clk_cluster] $receive_clocks] {
+  foreach other [concat [get_clocks clk_cluster] $receive_clocks] {
+    if {[get_name $other] ne [get_name $clock]} {
+      set_multicycle_path -setup 2 -from $clock -to $other
+      set_false_path -hold -from $clock -to $other
+    }
+  }
+}
+
+# gateway links into the tiles
+# Inside the cluster a tile's receive clocks are clk_cluster, forwarded by the neighbouring tiles and,
+# on the spine side of network 2, by the gateway, whose link clocks leave the tree well before the
+# tiles' clocks. A tile's views time each side's data against the receive clocks of every side. The
 # switch takes data and clock from one side with one select register, so data that enters one side is
-# never captured by another side's clock (bench run +test=switch_quiet). Each receive clock pin that is
-# driven from inside the cluster gets a clock of its own, and between a side's data and another side's
-# clock setup is bounded at two periods and hold is not checked. Flat timing, where the tiles are no
-# leaf cells, resolves the select by case analysis instead.
-set tile_sides {north south spine outer}
-set side_clocks {}
-set side_data {}
+# never captured by another side's clock (bench run +test=switch_quiet). The gateway's clock at each
+# tile pin is a clock of its own, and between the gateway's words and the other sides' clocks, and
+# between the other sides' words and the gateway's clock, setup is bounded at two periods and hold
+# is not checked. Flat timing, where the tiles are no leaf cells, resolves the select by case
+# analysis instead.
+set gateway_clocks {}
+set gateway_words {}
+set other_words {}
 foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
   if {[string is true -strict [get_property $tile is_hierarchical]]} {
     continue
   }
   set tile_name [get_name $tile]
-  foreach net {1 2} {
-    foreach side $tile_sides {
-      set pin [get_pins $tile_name/${side}_net${net}_rx_clk]
-      set port_driven 0
-      set clock {}
-      foreach start [get_fanin -to $pin -startpoints_only -flat] {
-        if {[string match *_rx_clk [get_name $start]] && [llength [get_ports -quiet [get_name $start]]]} {
-          set port_driven 1
-          set clock [get_clocks -quiet [get_name $start]]
-        }
-      }
-      if {!$port_driven} {
-        set name ${tile_name}_${side}_net${net}_rx_clk
-        create_generated_clock -name $name -source [get_ports clk_cluster] -master_clock clk_cluster -divide_by 1 $pin
-        set_clock_uncertainty -setup 40 [get_clocks $name]
-        set_clock_uncertainty -hold 8 [get_clocks $name]
-        set clock [get_clocks $name]
-      }
-      dict lappend side_clocks "$side $net" {*}$clock
-      dict lappend side_data "$side $net" {*}[get_pins "$tile_name/${side}_net${net}_rx_data* $tile_name/${side}_net${net}_rx_valid"]
-    }
+  set name ${tile_name}_spine_net2_rx_clk
+  create_generated_clock -name $name -source [get_ports clk_cluster] -master_clock clk_cluster -divide_by 1 \
+    [get_pins $tile_name/spine_net2_rx_clk]
+  set_clock_uncertainty -setup 40 [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+  lappend gateway_clocks [get_clocks $name]
+  lappend gateway_words {*}[get_pins "$tile_name/spine_net2_rx_data* $tile_name/spine_net2_rx_valid"]
+  foreach side {north south outer} {
+    lappend other_words {*}[get_pins "$tile_name/${side}_net2_rx_data* $tile_name/${side}_net2_rx_valid"]
   }
 }
-foreach key [dict keys $side_clocks] {
-  lassign $key side net
-  set other_data {}
-  foreach other $tile_sides {
-    if {$other ne $side} {
-      lappend other_data {*}[dict get $side_data "$other $net"]
-    }
-  }
-  if {[llength [dict get $side_clocks $key]]} {
-    set_multicycle_path -setup 2 -through $other_data -to [dict get $side_clocks $key]
-    set_false_path -hold -through $other_data -to [dict get $side_clocks $key]
-  }
+if {[llength $gateway_clocks]} {
+  set_multicycle_path -setup 2 -through $other_words -to $gateway_clocks
+  set_false_path -hold -through $other_words -to $gateway_clocks
+  set_multicycle_path -setup 2 -through $gateway_words -to [get_clocks clk_cluster]
+  set_false_path -hold -through $gateway_words -to [get_clocks clk_cluster]
 }
 
 # pass-through bus
