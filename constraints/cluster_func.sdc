@@ -102,9 +102,13 @@ foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
   }
 }
 if {[llength $gateway_clocks]} {
+  # other sides' words against the gateway's clock, setup bounded
   set_multicycle_path -setup 2 -through $other_words -to $gateway_clocks
+  # other sides' words against the gateway's clock, no hold
   set_false_path -hold -through $other_words -to $gateway_clocks
+  # the gateway's words against the tiles' clocks, setup bounded
   set_multicycle_path -setup 2 -through $gateway_words -to [get_clocks clk_cluster]
+  # the gateway's words against the tiles' clocks, no hold
   set_false_path -hold -through $gateway_words -to [get_clocks clk_cluster]
 }
 
