@@ -10,7 +10,7 @@ um, 1,148 sites by 350 rows) stand in four rows with 3.996 um channels and a 5 u
 in R0 and east tiles mirrored (MY), with a 65.976 um spine between the columns.
 
 Signals use M1 to M7, with M6 and M7 only over the tiles, where the supply straps take about half
-of M6 and 40% of M7. M8 and M9 carry the cluster's supply straps, so the chip routes no signals
+of M6 and a fifth of M7. M8 and M9 carry the cluster's supply straps, so the chip routes no signals
 across the cluster on those layers. The cluster's routing
 tracks repeat from its own south-west corner, so a chip route that reaches a cluster pin must use
 the cluster's grid. Abutted copies meet pin to pin and need no route.

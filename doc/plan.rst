@@ -405,11 +405,13 @@ levels' drops add.
 Each tile draws 27.2 mW on the sustained workload, 39 mA a rail, and the cluster's drop analysis
 takes that current in at one point of each of the tile's supply straps, at the tile's mid-height.
 Over the spine's M6 and M7 straps (0.288 um every 5.4 um and 0.544 um every 10.8 um for each rail)
-that row of vias gave 3.84% (run cluster_signoff_2). Over the tiles M6 and M7 therefore stand at
-twice the width and twice the density (0.576 um every 2.7 um and 1.088 um every 5.4 um for each
-rail), and M8 and M9 carry 1.5 um straps every 5 um for each rail with 1 um between them. The
-drop is then 1.42% on VDD and 1.89% on VSS (run cluster_signoff_3). Over the tiles the supply takes
-about half of M6 and 40% of M7. The cluster's grid carries the current of eight tiles and the spine over the
+that row of vias gave 3.84% (run cluster_signoff_2). Over the tiles the M6 straps therefore stand
+at twice the width and twice the density (0.576 um every 2.7 um for each rail). M7 may be at most
+0.64 um wide, so its straps stay at 0.544 um and stand every 5.4 um for each rail over the whole
+cluster, and M8 and M9 carry 1.5 um straps every 5 um for each rail with 1 um between them. The
+drop is then 1.44% on VDD and 1.76% on VSS, highest at the south end of the spine between the two
+stream buffers (run cluster_signoff_4). Over the tiles the supply takes about half of M6, and
+everywhere about a fifth of M7. The cluster's grid carries the current of eight tiles and the spine over the
 whole height, while each tile's grid is short and dense. The drop is analysed with the sustained
 workload's activity and macro powers of 4.0 mW (256x64), 2.5 mW (256x32), 1.2 mW (32x46) and 2.0
 mW (64x64).

@@ -21,3 +21,8 @@ cluster_outline_1,d949ab4,clock tree repair,-176.4,-9468,10.0,,,,
 cluster_outline_5,2f449eb,routing,10.6,0,9.8,0,0,8250,68615
 cluster_signoff_2,2f449eb,sign-off,-143.1,,1.0,0,653,8250,68615
 tile_signoff_8,2f449eb,sign-off,16.0,0,9.1,0,0,3827,15475
+tile_outline_11,913967e,routing,22.0,0,6.3,0,0,3815,15629
+tile_signoff_9,913967e,sign-off,34.3,0,6.4,0,0,3815,15629
+cluster_outline_6,d5dd735,routing,27.9,0,8.7,0,0,7430,59066
+cluster_signoff_3,dbffa5f,sign-off,74.1,0,8.7,0,71,7062,52250
+cluster_signoff_4,264b3b7,sign-off,36.6,0,8.3,0,0,7430,59066

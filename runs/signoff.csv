@@ -1,20 +1,20 @@
 name,figure,value
 cluster,bench_multiply_words_per_kcycle,985
 cluster,bench_stream_words_per_kcycle,985
-cluster,cell_area_um2,8250.4
+cluster,cell_area_um2,7430.32
 cluster,core_area_um2,78753.7
 cluster,die_area_um2,80000
-cluster,excepted_endpoints,8362
-cluster,exceptions,30
-cluster,hold_slack_ns,0.000969
+cluster,excepted_endpoints,12586
+cluster,exceptions,38
+cluster,hold_slack_ns,0.008267
 cluster,max_delays_ns,3.6
 cluster,multicycles,2
 cluster,period_ns,1.25
-cluster,power_mw,252.269
-cluster,setup_slack_ns,-0.143144
-cluster,synth_cells,28178
+cluster,power_mw,251.387
+cluster,setup_slack_ns,0.036557
+cluster,synth_cells,28216
 cluster,timed_endpoints,40796
-cluster,wire_length_um,657829
+cluster,wire_length_um,598793
 tile,bench_multiply_words_per_kcycle,985
 tile,bench_stream_words_per_kcycle,985
 tile,cell_area_um2,2206.26

@@ -1,6 +1,9 @@
 include = ["signoff/cluster.limits.toml", "signoff/cluster_feed_points.toml"]
 design = "design.json"
 
+# the constraint audit of the routed cluster takes about an hour on one thread
+patience = 2
+
 [files]
 synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"

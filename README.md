@@ -19,40 +19,43 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 Figures come from the sign-off command or the project's own checks, on the runs named in
 [runs/runs.csv](runs/runs.csv), and slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless
 stated. The memory macros have typical views only, so figures that rest on them are estimates.
-The layout is the 200 x 400 um outline of commit 2f449eb (runs tile_outline_10 and
-cluster_outline_5).
+The tile is the layout of commit 913967e (run tile_signoff_9) and the cluster that of commit
+264b3b7 (run cluster_signoff_4); the record of the closing work is
+[runs/cluster_signoff_3.rst](runs/cluster_signoff_3.rst).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_8; cluster_signoff_2, 2f449eb |
-| sustained stream | at least 500 words per 1,000 cycles | 985 | tile_signoff_8, 2f449eb |
-| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 18 of 20 (seed 1); survivor 6 shown equivalent by a proof outside the sign-off command, 8, 26, 108 and 110 remain (runs/mutant_survivors_1.rst) | cluster_signoff_2, 2f449eb; survivors_1, 5d9fb6a |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_2, 2f449eb |
-| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +16.0 ps, hold +9.1 ps, both modes, SS, TT, FF | tile_signoff_8, 2f449eb |
-| cluster clock, top | as above, fabric clock 1.0 GHz | register paths: setup +28.8 ps, hold +1.0 ps, both modes; outputs: setup -143.1 ps on 71 of 1,482, behind hold buffers from shift | cluster_signoff_2, 2f449eb |
-| flat timing, 8 placements | every mode and corner, ports within budget | every tile port within budget in all placements, modes and corners; setup -116.7 ps on the same output, shift hold -57.7 ps at FF on a receive FIFO's scan input | flat-timing on tile_signoff_8 and cluster_signoff_2 |
-| `full` paths | at most 2.5 ns flat | 723 ps worst (gateway to tile) | flat-timing on tile_signoff_8 and cluster_signoff_2 |
-| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet; links and bus close at SS, TT and FF (worst setup +118.9 ps, hold +162.4 ps); 186 stream, clock and test pins on the south edge face no partner | handoff_2, 2f449eb |
-| cells | about 209,000 | 192,415 (8 x 15,475 + 68,615) | make targets on 2f449eb |
-| SRAM macros | 42 | 42 | make targets on 2f449eb |
-| tile size | 24,000 cells planned | 11,283 synthesized, 15,475 placed | tile_signoff_8 |
-| spine size | 17,000 cells planned | 28,188 synthesized, 68,615 placed | cluster_outline_5 |
-| SLVT share | at most 28% | 8.2% | make targets on 2f449eb |
-| tile utilization | 53% at the start | 52.2% | make targets on 2f449eb |
-| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | make targets on 2f449eb; tile_signoff_8 |
-| channels | at most 10 um | 3.996 um | make targets on 2f449eb |
-| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; make targets on 2f449eb |
-| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 3.84%, 3.61% with each tile's 27.2 mW; sum 4.35%, 4.48% | tile_signoff_8; cluster_signoff_2 |
-| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC 653 markers of M4.W.3 on the memories' rails inside the tiles | tile_signoff_8; cluster_signoff_2 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster FAIL (slack, electrical, clocks, ir, drc; every miss in `signoff/pending`) | tile_signoff_8; cluster_signoff_2, 2f449eb |
+| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_9, 913967e; cluster_signoff_4, 264b3b7 |
+| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_4, 264b3b7 |
+| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_4, 264b3b7; survivors_2, 0d5d5ea |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_4, 264b3b7 |
+| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +34.3 ps, hold +6.4 ps, both modes, SS, TT, FF | tile_signoff_9, 913967e |
+| cluster clock, top | as above, fabric clock 1.0 GHz | setup +36.6 ps, hold +8.3 ps, both modes, SS, TT, FF; clock slew 48.4 ps at TT; port skew 27.6 ps | cluster_signoff_4, 264b3b7 |
+| flat timing, 8 placements | every mode and corner, ports within budget | setup met in every session; every tile port within budget except the south-edge inputs of w0 and e0 (583.4 and 553.8 ps against 550 ps); shift hold -141.8 ps on `pass_south_out` against the flat mean arrival and -3.3 to -40.2 ps at the tiles' network-2 write sides | flat-timing on tile_signoff_9 and the layout of 264b3b7 |
+| `full` paths | at most 2.5 ns flat | 689.5 ps worst (tile to tile, column) | flat-timing, as above |
+| abutted copies | links and bus meet and close between two clusters | not rerun on this layout, whose pins are unchanged; on the previous layout 560 east-west and 856 north-south link and bus pin pairs meet and close at SS, TT and FF, and 186 stream, clock and test pins on the south edge face no partner | handoff_2, 2f449eb |
+| cells | about 209,000 | 184,098 (8 x 15,629 + 59,066) | make cells-by-class on 264b3b7 |
+| SRAM macros | 42 | 42 | make targets on 204861f |
+| tile size | 24,000 cells planned | 11,283 synthesized, 15,629 placed | tile_signoff_9 |
+| spine size | 17,000 cells planned | 28,216 synthesized, 59,066 placed (9,792 hold buffers, 19,926 repeaters) | cluster_signoff_4 |
+| SLVT share | at most 28% | 8.7% | make targets on 204861f |
+| tile utilization | 53% at the start | 52.2% | make targets on 204861f |
+| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | make targets on 204861f; tile_signoff_9 |
+| channels | at most 10 um | 3.996 um | make targets on 204861f |
+| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; make targets on 204861f |
+| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW; sum 1.94%, 2.62% | tile_signoff_9; cluster_signoff_4; make ir-sum |
+| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_9; cluster_signoff_4 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_9, 913967e; cluster_signoff_4, 264b3b7 |
 
-The tile is signed off. The cluster is not: its five misses (output setup, slew at the tiles' south
-outputs, clock slew on the fabric tree, static drop over the tiles, and M4.W.3 on the memories'
-rails) stand in `signoff/pending`, each with its figure and cause, and the records in
-[runs/](runs/) give the fixes that they point to. The drop-in check finds that the south edge's
-stream, clock and test pins face no partner in a stacked column. No release has been made, since
-neither `make signoff` nor the release bars pass. The RTL is frozen at commit 7056033
-(the link receiver's write pointer); later RTL changes need a reason recorded in `runs/`.
+Both levels are signed off: SIGNOFF PASS for the tile in run tile_signoff_9 and for the cluster in
+run cluster_signoff_4. The project's IR sum, targets, scan shift and four-state runs pass. Two of
+the project's checks fail and stand in `signoff/pending` with their figures and causes. Flat timing
+misses shift hold on the bus outputs against a mean arrival that counts the tiles' registers, shift
+hold at the tiles' network-2 write sides, and the receive budget at the south-edge inputs of w0 and
+e0. The drop-in check finds that the south edge's stream, clock and test pins face no partner in a
+stacked column. No release has been made, since `make signoff` does not pass as a whole. The RTL is
+frozen at commit 7056033 (the link receiver's write pointer); later RTL changes need a reason
+recorded in `runs/`.
 
 ## Building and testing
 
