@@ -33,7 +33,7 @@ The tile is the layout of commit 913967e (run tile_signoff_9) and the cluster th
 | cluster clock, top | as above, fabric clock 1.0 GHz | setup +36.6 ps, hold +8.3 ps, both modes, SS, TT, FF; clock slew 48.4 ps at TT; port skew 27.6 ps | cluster_signoff_4, 264b3b7 |
 | flat timing, 8 placements | every mode and corner, ports within budget | setup met in every session; every tile port within budget except the south-edge inputs of w0 and e0 (583.4 and 553.8 ps against 550 ps); shift hold -141.8 ps on `pass_south_out` against the flat mean arrival and -3.3 to -40.2 ps at the tiles' network-2 write sides | flat-timing on tile_signoff_9 and the layout of 264b3b7 |
 | `full` paths | at most 2.5 ns flat | 689.5 ps worst (tile to tile, column) | flat-timing, as above |
-| abutted copies | links and bus meet and close between two clusters | not rerun on this layout, whose pins are unchanged; on the previous layout 560 east-west and 856 north-south link and bus pin pairs meet and close at SS, TT and FF, and 186 stream, clock and test pins on the south edge face no partner | handoff_2, 2f449eb |
+| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet; links and bus close at SS, TT and FF (worst setup +295.9 ps, hold +117.5 ps); 186 stream, clock and test pins on the south edge face no partner | handoff_3, 39d8697 |
 | cells | about 209,000 | 184,098 (8 x 15,629 + 59,066) | make cells-by-class on 264b3b7 |
 | SRAM macros | 42 | 42 | make targets on 204861f |
 | tile size | 24,000 cells planned | 11,283 synthesized, 15,629 placed | tile_signoff_9 |
