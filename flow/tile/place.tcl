@@ -21,17 +21,19 @@ foreach port [all_outputs] {
   set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
 }
 
-# south output buffers above the memories
+# south port buffers above the memories
 # A south pin over the memories is reached only by M5 straight down across them. With its buffer
 # placed by the logic, beside the memories, the router took one such net round the instruction memory
 # (about 150 um, 341 ps of slew at the cluster's load). Each of these buffers stands right above the
-# memories at its pin's x, so that it drives one M5 wire down to the pin.
+# memories at its pin's x, so that it drives one M5 wire down to the pin. The input buffers follow
+# the same rule: placed by the logic, a south data input took about 100 um of wire to its buffer and
+# reached it 83 ps after the link clock reached its own (flat timing on cluster_signoff_4).
 set block [ord::get_db_block]
 set die_bottom [[$block getDieArea] yMin]
 set moved 0
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
-  if {[$bterm getIoType] ne "OUTPUT" || [$box yMin] != $die_bottom} {
+  if {[$bterm getSigType] ne "SIGNAL" || [$box yMin] != $die_bottom} {
     continue
   }
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -46,15 +48,15 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach pin [[$bterm getNet] getITerms] {
-    if {[$pin isOutputSignal]} {
-      set buffer [$pin getInst]
+    set buffer [$pin getInst]
+    if {[$bterm getIoType] eq "INPUT" ? [$pin isInputSignal] && [string match BUF* [[$buffer getMaster] getName]] : [$pin isOutputSignal]} {
       $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $top
       $buffer setPlacementStatus PLACED
       incr moved
     }
   }
 }
-puts "south output buffers above the memories: $moved"
+puts "south port buffers above the memories: $moved"
 
 # electrical repair, then timing at the slow corner with ideal clocks
 estimate_parasitics -placement
