@@ -200,10 +200,14 @@ puts "fabric delay buffers: $delays"
 # The tree builder left the tiles' registers 45 to 170 ps before the spine's mean arrival at the slow
 # corner, so the tiles' outputs changed before the spine's registers clocked and shift's hold repair
 # padded them (run cluster_signoff_2). A chain of buffers scales less from the slow to the fast corner
-# than the spine's tree, so no chain puts a tile at the mean at both corners: aimed at the slow
-# corner alone, the tiles came 120 ps late at the fast one and their scan inputs missed hold. Each
-# tile's clock pin gets a buffer in front, round after round, until the tile's registers are as far
-# after the spine's mean at the fast corner as they are before it at the slow one.
+# than the spine's tree, so no chain puts a tile at the mean at both corners: aimed at the slow corner alone, the tiles
+# came 120 ps late at the fast one and their scan inputs missed hold. Each tile's clock pin gets a
+# buffer in front, round after round, until the tile's registers are as far after the spine's mean at
+# the fast corner as they are before it at the slow one.
+# The mean counts only the registers on the spine's own tree. The gateway's receive FIFOs are written
+# on the tiles' forwarded clocks in func, a tile's insertion delay after the tree, and with them in the
+# mean the tiles came 135 ps (FF) and 250 ps (SS) after the tree, where shift's gateway words into the
+# tiles missed hold (flat timing on cluster_signoff_4).
 source [file dirname $::env(TILE_LIB)]/dspc_tile_clock_SS.tcl
 source [file dirname $::env(TILE_LIB)]/dspc_tile_clock_FF.tcl
 set tile_clock_pins {}
@@ -212,9 +216,58 @@ foreach inst [$block getInsts] {
     lappend tile_clock_pins [get_pins [$inst getName]/clk]
   }
 }
+
+# a register clocked from the clock port through buffers, inverters and clock gates only
+proc on_spine_tree {pin port_net} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 64} {incr level} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+set tree_sinks {}
+dict for {pin latency} [dict get [::clock_arrival::sinks clk_cluster] SS] {
+  if {[on_spine_tree $pin $port_net]} {
+    dict set tree_sinks [get_full_name $pin] 1
+  }
+}
+puts "spine tree registers: [dict size $tree_sinks]"
+proc tree_mean {corner} {
+  set sum 0.0
+  set count 0
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk_cluster] $corner] {
+    if {[dict exists $::tree_sinks [get_full_name $pin]]} {
+      set sum [expr {$sum + $latency}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
 proc tile_clock_offsets {pins} {
-  set slow_mean [mean_clock_arrival clk_cluster SS]
-  set fast_mean [mean_clock_arrival clk_cluster FF]
+  set slow_mean [tree_mean SS]
+  set fast_mean [tree_mean FF]
   set offsets {}
   foreach pin $pins {
     set slow [expr {[get_property $pin arrival_max_rise] + $::tile_clock_mean(SS) - $slow_mean}]
