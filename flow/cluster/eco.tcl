@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 
 # shift hold on the extracted layout
 # The func repairs and routing after the shift stage take back part of its hold repair, so the
-# last misses in shift are mended here on the routed database.
+# last misses in shift are mended here on the routed database. The margin is that of the earlier
+# repairs, since with 5 ps a tile's rx_full into the gateway's full synchronizer passed here and
+# missed shift hold by 0.3 ps at sign-off's FF corner.
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/route.spef
 }
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 remove_fillers
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

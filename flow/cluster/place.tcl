@@ -32,6 +32,31 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# link input buffers
+# A link's data, valid and clock each cross the ring into a tile pin, and the budget at that pin leaves
+# 50 ps between data and clock. The clock takes one BUFx6f, so the data and valid take the same and
+# repair leaves them alone. Repair had given the data two buffers for the tiles' south pins, whose wires
+# cross the memories, and the data came 83 ps after the clock (flat timing on cluster_signoff_4).
+# A south data pin reaches its first cell in the tile through about 50 um of M5 over the memories,
+# where the clock pin has 15 um below them, so the south links' data and valid take a BUFx12f.
+set link_buffers 0
+foreach port [get_ports {*_rx_data* *_rx_valid}] {
+  set terms [[[$block findBTerm [get_name $port]] getNet] getITerms]
+  if {[llength $terms] != 1} continue
+  set inst [[lindex $terms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set cell [expr {[string match south* [get_name $port]] ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  set_dont_touch [get_cells [$inst getName]]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set_dont_touch [get_nets [[$term getNet] getName]]
+    }
+  }
+  incr link_buffers
+}
+puts "link input buffers: $link_buffers"
 estimate_parasitics -placement
 
 # repair and legalisation
