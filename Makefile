@@ -102,9 +102,12 @@ tile-picture: build/tile/placed.png build/tile/placed_small.png doc/images/tile_
 tile-early: build/tile/place.odb
 	signoff run signoff/tile.toml --early build/tile/place.def
 
-# whole sign-off of the tile on four cores, which takes about ten minutes
+# whole sign-off of the tile on four cores, which takes about twenty minutes
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv instead of comparing them
+SIGNOFF_FLAGS ?=
+
 tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
-	signoff run signoff/tile.toml -j 4
+	signoff run signoff/tile.toml -j 4 $(SIGNOFF_FLAGS)
 
 # every level to GDS and through sign-off, with the project's own checks
 # Each step runs even when an earlier one fails, and any failure fails the target.
@@ -122,7 +125,7 @@ scan-shift-routed: build/tile/final.v build/cluster/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=cluster SCAN_NETLIST_cluster="build/cluster/final.v build/tile/final.v"
 
 cluster-signoff: build/cluster/final.def build/cluster/final.gds build/cluster/synth.v
-	signoff run signoff/cluster.toml -j 4
+	signoff run signoff/cluster.toml -j 4 $(SIGNOFF_FLAGS)
 
 tile_CLOCKS := clk $(foreach side,north south spine outer,$(foreach network,1 2,$(side)_net$(network)_rx_clk))
 
