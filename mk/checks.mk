@@ -32,7 +32,7 @@ flat-timing:
 ir-sum:
 	python3 scripts/ir_sum.py --tile-report $(FLAT_TILE)/report.json --cluster-report $(FLAT_CLUSTER)/report.json
 
-targets:
+targets: build/tile/final.def build/tile/floorplan.odb build/cluster/final.def build/cluster/final.v build/tile/views/dspc_tile.lef
 	python3 scripts/check_targets.py --tile-def build/tile/final.def --tile-floorplan-def build/tile/floorplan.def \
 	  --cluster-def build/cluster/final.def --cluster-netlist build/cluster/final.v \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_PARASITICS)/CORNER.spef \

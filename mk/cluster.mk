@@ -93,6 +93,6 @@ cluster-picture: build/cluster/placed.png build/cluster/placed_small.png doc/ima
 cluster-early: build/cluster/place.odb
 	signoff run signoff/cluster.toml --early build/cluster/place.def
 
-cluster-targets: build/cluster/place.odb
+cluster-targets: build/cluster/place.odb $(TILE_NETLIST)
 	python3 scripts/check_floorplan.py --level cluster --def build/cluster/place.def \
 	  --floorplan-def build/cluster/floorplan.def --netlist build/cluster/place.v --netlist $(TILE_NETLIST) --flow flow/cluster
