@@ -1,33 +1,33 @@
 name,figure,value
 cluster,bench_multiply_words_per_kcycle,985
 cluster,bench_stream_words_per_kcycle,985
-cluster,cell_area_um2,7430.32
+cluster,cell_area_um2,7084.23
 cluster,core_area_um2,78753.7
 cluster,die_area_um2,80000
 cluster,excepted_endpoints,12586
 cluster,exceptions,38
-cluster,hold_slack_ns,0.008267
+cluster,hold_slack_ns,0.009363
 cluster,max_delays_ns,3.6
 cluster,multicycles,2
 cluster,period_ns,1.25
-cluster,power_mw,251.387
-cluster,setup_slack_ns,0.036557
-cluster,synth_cells,28216
+cluster,power_mw,251.046
+cluster,setup_slack_ns,0.074905
+cluster,synth_cells,28302
 cluster,timed_endpoints,40796
-cluster,wire_length_um,598793
+cluster,wire_length_um,589602
 tile,bench_multiply_words_per_kcycle,985
 tile,bench_stream_words_per_kcycle,985
-tile,cell_area_um2,2206.26
+tile,cell_area_um2,2214.59
 tile,core_area_um2,5544.83
 tile,die_area_um2,5858.24
 tile,excepted_endpoints,2368
 tile,exceptions,22
-tile,hold_slack_ns,0.006411
+tile,hold_slack_ns,0.007865
 tile,max_delays_ns,1.65
 tile,multicycles,2
 tile,period_ns,1.25
-tile,power_mw,27.1717
-tile,setup_slack_ns,0.034277
+tile,power_mw,27.1979
+tile,setup_slack_ns,0.028368
 tile,synth_cells,11283
 tile,timed_endpoints,12017
-tile,wire_length_um,122047
+tile,wire_length_um,124288
