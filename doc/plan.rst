@@ -15,8 +15,8 @@ Partitioning
 =========  ================  =========  ==================  ============  ============  =============
 level      module            instances  synthesized cells   placed cells  cell ceiling  IR drop share
 =========  ================  =========  ==================  ============  ============  =============
-tile       ``dspc_tile``     8          11,283              15,475        48,000        1.0%
-cluster    ``dspc_cluster``  1          28,188 (spine)      68,615        34,000        2.0%
+tile       ``dspc_tile``     8          11,283              15,624        48,000        1.0%
+cluster    ``dspc_cluster``  1          28,302 (spine)      52,128        34,000        2.0%
 =========  ================  =========  ==================  ============  ============  =============
 
 Tile instances are ``u_tile_w0`` to ``u_tile_w3`` in the west column and ``u_tile_e0`` to
@@ -26,14 +26,13 @@ parameter override, so ``MUL_WIDTH`` is the module default of 32. Tile ports are
 (north, south, spine, outer), which keeps one netlist correct in both orientations.
 
 The cell ceilings are twice the first estimates (24,000 a tile and 17,000 in the spine), because
-synthesis settings alone move a count by half. The counts above are the measured ones of the
-signed-off tile (run tile_signoff_8) and of the cluster at 200 x 400 um (run cluster_outline_5).
-The tile came out at half its estimate with ``MUL_WIDTH`` at 32, and the spine at 1.7 times its
-estimate, most of it in the eight flop-based 16-word receive FIFOs. Of the placed cells, the tile
-adds 2,434 hold buffers and 1,463 repeaters to its synthesized logic, and the spine 19,534 hold
-buffers and 20,214 repeaters (``make cells-by-class``). The spine's hold buffers stand mostly behind
-the receive FIFOs' write-clock trees and on the ports in ``shift``, and its repeaters mostly on the
-pass-through bus.
+synthesis settings alone move a count by half. The counts above are the measured ones of run
+signoff_1, the whole sign-off of both levels at 200 x 400 um. The tile came out at half its
+estimate with ``MUL_WIDTH`` at 32, and the spine at 1.7 times its estimate, most of it in the
+eight flop-based 16-word receive FIFOs. Of the placed cells, the tile adds 2,696 hold buffers and
+1,409 repeaters to its synthesized logic, and the spine 11,228 hold buffers and 11,871 repeaters
+(``make cells-by-class``). The spine's hold buffers stand mostly behind the receive FIFOs'
+write-clock trees, and its repeaters mostly on the pass-through bus.
 
 ==================  ================================================  =========================
 unit                contents                                          macros
@@ -72,13 +71,19 @@ than its ratio gives. ``load``, ``loading`` and ``halted`` are timed on ``clk_cl
 the tile clock is a gated copy of it.
 
 The tree builder balances each divider's clock gate as a sink of its own, and left the tiles'
-registers, which stand a tile's insertion delay behind its clock pin (222 ps at SS and 113 ps at
-FF in run tile_signoff_9), 45 to 170 ps before the spine's mean arrival at the slow corner. Every
-tile output then changed before the spine's registers clocked, and hold repair in ``shift`` padded
-the outputs at the cost of their setup in ``func``. Buffers in front of each tile's clock pin now
-put the tile's registers about 25 ps after the spine's mean at SS and 30 ps before it at FF. A
-chain of buffers speeds up less from the slow to the fast corner than the spine's tree, so no chain
-puts a tile on the mean at both corners, and the error is split between them.
+registers, which stand a tile's insertion delay behind its clock pin (204 ps at SS and 113 ps at
+FF in the tile's views), before the spine's registers. Every tile output then changed before the
+spine's registers clocked, and hold repair in ``shift`` padded the outputs at the cost of their
+setup in ``func``. Buffers in front of each tile's clock pin now put the tile's registers about
+23 to 47 ps after the mean arrival of the spine's tree at SS and 9 to 31 ps before it at FF (run signoff_1). A
+chain of buffers speeds up less from the slow to the fast corner than the spine's tree, so no
+chain puts a tile on the mean at both corners, and the error is split between them.
+
+The mean counts only the registers that the spine's tree clocks in both modes. The gateway's
+receive FIFOs are written on the tiles' forwarded clocks in ``func``, about 400 ps after the tree
+at SS, and with them in the mean the tiles came 135 ps (FF) to 250 ps (SS) after the spine's
+registers. In ``shift``, where the gateway's transmitters and the tiles' write sides share
+``clk_cluster``, the gateway's words then reached the tiles' FIFOs too early.
 
 Each transmitter direction forwards its tile clock through its own clock gate, enabled by the
 output register's valid. Every ``tx_clk`` port carries a generated clock of the sender's clock,
@@ -449,7 +454,11 @@ ports                                   against       max         min
 
 The cluster accepts link data up to 500 ps after its clock at the cluster pin. The edge wires
 are 5 um and matched, and 50 ps is allowed for the port buffers, so the tile accepts data 550 ps
-after its clock. The cluster must send data within 500 ps of its clock (output delay 750 ps).
+after its clock. Data, valid and clock of a link each take one held port buffer into the tile, a
+BUFx6f for the clock and the west, east and north data. The tile's south pins stand over its
+memories, and a south data pin reaches its first cell through about 50 um of M5 where the clock
+pin has 15 um below the memories, so the south data take a BUFx12f. The tile places its south
+port buffers right above the memories at their pins' x. The cluster must send data within 500 ps of its clock (output delay 750 ps).
 With 100 ps for the port buffers and wires, the tile sends within 400 ps, an output delay of 850
 ps. Inside the cluster a hop then has 150 ps of wire skew between a data bit and its clock. The
 minimums leave 40 ps of hold skew between data and clock.

@@ -19,43 +19,44 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 Figures come from the sign-off command or the project's own checks, on the runs named in
 [runs/runs.csv](runs/runs.csv), and slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless
 stated. The memory macros have typical views only, so figures that rest on them are estimates.
-The tile is the layout of commit 913967e (run tile_signoff_9) and the cluster that of commit
-264b3b7 (run cluster_signoff_4); the record of the closing work is
-[runs/cluster_signoff_3.rst](runs/cluster_signoff_3.rst).
+Every figure below is from run signoff_1, one `make signoff` on a clean checkout of commit 85bf76c
+(tile_signoff_10 and cluster_signoff_5, then the project's checks); its record is
+[runs/signoff_1.rst](runs/signoff_1.rst).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_9, 913967e; cluster_signoff_4, 264b3b7 |
-| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_4, 264b3b7 |
-| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_4, 264b3b7; survivors_2, 0d5d5ea |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_4, 264b3b7 |
-| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +34.3 ps, hold +6.4 ps, both modes, SS, TT, FF | tile_signoff_9, 913967e |
-| cluster clock, top | as above, fabric clock 1.0 GHz | setup +36.6 ps, hold +8.3 ps, both modes, SS, TT, FF; clock slew 48.4 ps at TT; port skew 27.6 ps | cluster_signoff_4, 264b3b7 |
-| flat timing, 8 placements | every mode and corner, ports within budget | setup met in every session; every tile port within budget except the south-edge inputs of w0 and e0 (583.4 and 553.8 ps against 550 ps); shift hold -141.8 ps on `pass_south_out` against the flat mean arrival and -3.3 to -40.2 ps at the tiles' network-2 write sides | flat-timing on tile_signoff_9 and the layout of 264b3b7 |
-| `full` paths | at most 2.5 ns flat | 689.5 ps worst (tile to tile, column) | flat-timing, as above |
-| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet; links and bus close at SS, TT and FF (worst setup +295.9 ps, hold +117.5 ps); 186 stream, clock and test pins on the south edge face no partner | handoff_3, 39d8697 |
-| cells | about 209,000 | 184,098 (8 x 15,629 + 59,066) | make cells-by-class on 264b3b7 |
-| SRAM macros | 42 | 42 | make targets on 204861f |
-| tile size | 24,000 cells planned | 11,283 synthesized, 15,629 placed | tile_signoff_9 |
-| spine size | 17,000 cells planned | 28,216 synthesized, 59,066 placed (9,792 hold buffers, 19,926 repeaters) | cluster_signoff_4 |
-| SLVT share | at most 28% | 8.7% | make targets on 204861f |
-| tile utilization | 53% at the start | 52.2% | make targets on 204861f |
-| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | make targets on 204861f; tile_signoff_9 |
-| channels | at most 10 um | 3.996 um | make targets on 204861f |
-| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; make targets on 204861f |
-| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW; sum 1.94%, 2.62% | tile_signoff_9; cluster_signoff_4; make ir-sum |
-| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_9; cluster_signoff_4 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_9, 913967e; cluster_signoff_4, 264b3b7 |
+| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_10, cluster_signoff_5; 85bf76c |
+| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_5, 85bf76c |
+| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_5, 85bf76c; survivors_2, 0d5d5ea |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_5, 85bf76c |
+| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +28.4 ps, hold +7.9 ps, both modes, SS, TT, FF | tile_signoff_10, 85bf76c |
+| cluster clock, top | as above, fabric clock 1.0 GHz | setup +74.9 ps, hold +9.4 ps, both modes, SS, TT, FF; clock slew 58.1 ps at TT; `clk_fabric` port skew 26.5 ps | cluster_signoff_5, 85bf76c |
+| flat timing, 8 placements | every mode and corner, ports within budget | every session passes; setup +62.7 ps, hold +7.9 ps; every tile port within budget (worst link input 546.5 ps against 550 ps) | flat-timing in signoff_1, 85bf76c |
+| `full` paths | at most 2.5 ns flat | 588.2 ps worst (tile to tile, column) | flat-timing in signoff_1, 85bf76c |
+| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet and close at SS, TT and FF; 186 stream, clock and test pins on the south edge face no partner | drop-in in signoff_1, 85bf76c |
+| cells | about 209,000 | 177,120 (8 x 15,624 + 52,128) | targets in signoff_1, 85bf76c |
+| SRAM macros | 42 | 42 | targets in signoff_1 |
+| tile size | 24,000 cells planned | 11,283 synthesized, 15,624 placed | tile_signoff_10 |
+| spine size | 17,000 cells planned | 28,302 synthesized, 52,128 placed (11,228 hold buffers, 11,871 repeaters) | cluster_signoff_5 |
+| SLVT share | at most 28% | 8.7% | targets in signoff_1 |
+| tile utilization | 53% at the start | 52.2% | targets in signoff_1 |
+| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets in signoff_1; tile_signoff_10 |
+| channels | at most 10 um | 3.996 um | targets in signoff_1 |
+| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets in signoff_1 |
+| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW; sum 1.94%, 2.62% | tile_signoff_10; cluster_signoff_5; ir-sum in signoff_1 |
+| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_10; cluster_signoff_5 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_10, cluster_signoff_5; 85bf76c |
 
-Both levels are signed off: SIGNOFF PASS for the tile in run tile_signoff_9 and for the cluster in
-run cluster_signoff_4. The project's IR sum, targets, scan shift and four-state runs pass. Two of
-the project's checks fail and stand in `signoff/pending` with their figures and causes. Flat timing
-misses shift hold on the bus outputs against a mean arrival that counts the tiles' registers, shift
-hold at the tiles' network-2 write sides, and the receive budget at the south-edge inputs of w0 and
-e0. The drop-in check finds that the south edge's stream, clock and test pins face no partner in a
-stacked column. No release has been made, since `make signoff` does not pass as a whole. The RTL is
-frozen at commit 7056033 (the link receiver's write pointer); later RTL changes need a reason
-recorded in `runs/`.
+Both levels are signed off in one run from a clean checkout: SIGNOFF PASS for the tile in
+tile_signoff_10 and for the cluster in cluster_signoff_5 (run signoff_1, commit 85bf76c). Flat
+timing, the IR sum, the scan shift and the four-state runs pass. The two target checks failed in
+that run because make had not yet built the netlists they read; they passed when run again on its
+build, and make now waits for those netlists (5c86e32). The drop-in check fails and stands in
+`signoff/pending`: the requirements put the stream ports, clocks, resets and scan on the south
+edge, which faces the north edge of the copy below in a stacked column, so a column of abutted
+clusters leaves the chip no way to reach them. `make signoff` therefore does not pass as a whole.
+The RTL is frozen at commit 7056033 (the link receiver's write pointer); later RTL changes need a
+reason recorded in `runs/`.
 
 ## Building and testing
 
@@ -79,7 +80,7 @@ of both levels, and the floorplan and scan target check.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make` | both levels from RTL to their hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin map) in `build/handoff` |
 | `make pin-map`, `make drop-in` | the cluster pin map from the routed DEF, and the check that abutted copies meet and close |
-| `make signoff` | every level rebuilt to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every level rebuilt to GDS, then the sign-off command and the project's own checks; with `SIGNOFF_FLAGS=--record` the sign-off command writes its figures to `runs/signoff.csv` |
 | `make model` | the link model check (needs the `rumur` package, outside CI) |
 | `make four-state`, `make scan-shift` | the four-state reset run and the scan shift through every chain |
 | `make flat-timing`, `make targets` | flat timing across both levels, and the targets the sign-off command does not measure |
