@@ -414,8 +414,8 @@ that row of vias gave 3.84% (run cluster_signoff_2). Over the tiles the M6 strap
 at twice the width and twice the density (0.576 um every 2.7 um for each rail). M7 may be at most
 0.64 um wide, so its straps stay at 0.544 um and stand every 5.4 um for each rail over the whole
 cluster, and M8 and M9 carry 1.5 um straps every 5 um for each rail with 1 um between them. The
-drop is then 1.44% on VDD and 1.76% on VSS, highest at the south end of the spine between the two
-stream buffers (run cluster_signoff_4). Over the tiles the supply takes about half of M6, and
+drop is then 1.44% on VDD and 1.76% on VSS, highest at the tiles' own supply points (u_tile_e2 for
+VDD, u_tile_w0 for VSS, run signoff_1). Over the tiles the supply takes about half of M6, and
 everywhere about a fifth of M7. The cluster's grid carries the current of eight tiles and the spine over the
 whole height, while each tile's grid is short and dense. The drop is analysed with the sustained
 workload's activity and macro powers of 4.0 mW (256x64), 2.5 mW (256x32), 1.2 mW (32x46) and 2.0
