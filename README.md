@@ -55,6 +55,8 @@ build, and make now waits for those netlists (5c86e32). The drop-in check fails 
 `signoff/pending`: the requirements put the stream ports, clocks, resets and scan on the south
 edge, which faces the north edge of the copy below in a stacked column, so a column of abutted
 clusters leaves the chip no way to reach them. `make signoff` therefore does not pass as a whole.
+Release 1.0 is commit 85bf76c and is not signed off, for that reason alone: `signoff run
+--release` passed at both levels on the build of run signoff_1 ([runs/release_1.rst](runs/release_1.rst)).
 The RTL is frozen at commit 7056033 (the link receiver's write pointer); later RTL changes need a
 reason recorded in `runs/`.
 
