@@ -123,7 +123,7 @@ drop-in                  fail    186 south-edge pins face no partner in a stacke
 The two target checks said why they failed (``missing build/cluster/final.v``, and no trace of the
 chains); they were run again by hand on the run's own build, with the prerequisites of 5c86e32,
 and passed (42 macros, SLVT 8.7%, outline 1:2.000, channels 3.996 um, pass-through two registers
-on every bit of both directions, 25,602 scan flops on 24 chains).
+on every bit of both directions, and the cluster's 24 chains traced through the tiles' netlist).
 
 Cells by class
 --------------
