@@ -23,7 +23,7 @@ build/cluster/synth.v: build/cluster/stamps/synth
 $(eval $(call content_stamp,build/cluster/stamps/synth,$(cluster_RTL) $(cluster_DESIGN) $(cluster_SDC) $(TILE_LIB) $(TILE_LEF) tools/synth.tcl flow/common/kit.tcl,))
 
 # floorplan with grid and pins, then placement
-cluster_floorplan_SCRIPTS := flow/cluster/floorplan.tcl flow/cluster/read.tcl flow/cluster/scan_swap.tcl flow/cluster/power.tcl flow/cluster/feed_points.tcl flow/cluster/pins.tcl
+cluster_floorplan_SCRIPTS := flow/cluster/floorplan.tcl flow/cluster/read.tcl flow/cluster/scan_swap.tcl flow/cluster/power.tcl flow/cluster/pins.tcl
 cluster_place_SCRIPTS := flow/cluster/place.tcl flow/cluster/read.tcl flow/cluster/scan_stitch.tcl flow/cluster/regions.tcl flow/common/checks.tcl
 cluster_cts_SCRIPTS := tools/clock_tree.tcl flow/cluster/cts.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
 cluster_repair_SCRIPTS := flow/cluster/repair.tcl flow/cluster/read.tcl flow/cluster/regions.tcl

@@ -1,8 +1,14 @@
-include = ["signoff/cluster.limits.toml", "signoff/cluster_feed_points.toml"]
+include = ["signoff/cluster.limits.toml", "signoff/cluster_feed_points$phase.toml"]
+name = "cluster$phase"
 design = "design.json"
 
 # the constraint audit of the routed cluster takes about an hour on one thread
 patience = 2
+
+# the chip's bump phase in y: empty for the hand-off phase, or -yD for the bumps moved D um in y,
+# whose feed points scripts/feed_points.py generates (make feed-points)
+[vars]
+phase = ""
 
 [files]
 synth = "build/cluster/synth.v"

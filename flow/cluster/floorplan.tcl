@@ -320,7 +320,6 @@ puts [format "gateway up to %.1f um, %d cells left to the placer" $gateway_top [
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
 source flow/cluster/power.tcl
-source flow/cluster/feed_points.tcl
 source flow/cluster/pins.tcl
 
 set out $::env(BUILD)
