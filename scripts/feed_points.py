@@ -65,6 +65,21 @@ def read_def(path, layers=("M8", "M9")):
     return die, wires
 
 
+def read_macros(path, name):
+    """(x, y) placements of every component of one master in a DEF, in um."""
+    units = 1000.0
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["UNITS"] and "MICRONS" in fields:
+                units = float(fields[fields.index("MICRONS") + 1])
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match and match.group(2) == name:
+                found.append((float(match.group(3)) / units, float(match.group(4)) / units))
+    return found
+
+
 def straps(wires, die):
     """Long straps of a rail: M9 running in y, M8 running in x, over at least half the die."""
     width, height = die[2] - die[0], die[3] - die[1]
@@ -111,7 +126,11 @@ def feed_points(die, wires, origin, pitch, pad, shift_y):
 
 
 def farthest(points, region, step=1.0):
-    """Largest distance from a point of the region (on a grid of step um) to its nearest feed point."""
+    """Largest distance from a point of the region (on a grid of step um) to its nearest feed point.
+
+    A region is a box, or a list of boxes whose worst point counts."""
+    if isinstance(region, list):
+        return max((farthest(points, box, step) for box in region), key=lambda worst: worst[0])
     if not points:
         return math.inf, None
     worst = (0.0, None)
@@ -157,6 +176,8 @@ def main():
     parser.add_argument("--survey", action="store_true", help="go over one pitch of the phase and name the bounding phases")
     parser.add_argument("--strip", type=float, default=50.0, help="depth of the edge strips that the survey judges, in um")
     parser.add_argument("--grid", type=float, default=1.0, help="spacing of the points that the survey judges, in um")
+    parser.add_argument("--macro", nargs="*", default=[], metavar="NAME=WxH",
+                        help="macros that draw their current along their mid-height row, judged as regions of the survey")
     args = parser.parse_args()
 
     die, wires = read_def(args.def_path)
@@ -184,6 +205,16 @@ def main():
     if args.survey:
         regions = {"south": (die[0], die[1], die[2], die[1] + args.strip),
                    "north": (die[0], die[3] - args.strip, die[2], die[3])}
+        # a macro that draws its current along one row at its mid-height, such as the tiles
+        for item in args.macro:
+            name, _, size = item.partition("=")
+            width, _, height = size.partition("x")
+            rows = [(x, y + float(height) / 2, x + float(width), y + float(height) / 2)
+                    for x, y in read_macros(args.def_path, name)]
+            if not rows:
+                print(f"FEED POINTS FAIL: no {name} in {args.def_path}")
+                return 1
+            regions[name] = rows
         bounding = {}
         for rail, origin in rails.items():
             # the feed points change only where a pad's edge passes an M8 strap's edge
@@ -202,16 +233,16 @@ def main():
                 groups[0]["first"] = groups[-1]["first"] - args.pitch
                 groups.pop()
             print(f"{rail}: {len(groups)} feed point sets over one pitch of the y phase")
-            print(f"  {'phase moved, um':>20}  {'points':>6}  {'south, um':>9}  {'north, um':>9}")
+            print(f"  {'phase moved, um':>20}  {'points':>6}  " + "  ".join(f"{edge + ', um':>12}" for edge in regions))
             for group in groups:
                 group["holes"] = {edge: farthest(group["points"], region, args.grid) for edge, region in regions.items()}
                 print(f"  {group['first']:8.3f} to {group['last']:7.3f}  {len(group['points']):6}  "
-                      + "  ".join(f"{group['holes'][edge][0]:9.2f}" for edge in regions))
+                      + "  ".join(f"{group['holes'][edge][0]:12.2f}" for edge in regions))
             for edge in regions:
                 worst = max(groups, key=lambda group: group["holes"][edge][0])
                 middle = round(((worst["first"] + worst["last"]) / 2) % args.pitch, 2)
                 bounding.setdefault(middle, []).append(f"{rail} {edge}")
-                print(f"  worst at the {edge} edge: {worst['holes'][edge][0]:.2f} um from {worst['holes'][edge][1]} to the "
+                print(f"  worst at {edge}: {worst['holes'][edge][0]:.2f} um from {worst['holes'][edge][1]} to the "
                       f"nearest feed point, phase moved {worst['first']:.3f} to {worst['last']:.3f} um")
         print("bounding phases: " + "; ".join(f"{shift:g} um ({', '.join(names)})" for shift, names in sorted(bounding.items())))
     return 0
