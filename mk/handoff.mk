@@ -41,22 +41,29 @@ $(HANDOFF)/cluster/$(cluster_TOP)_pins.csv: $(HANDOFF_CLUSTER)/final.def scripts
 
 PIN_MAP_DEF ?= $(HANDOFF_CLUSTER)/final.def
 
-.PHONY: pin-map
+.PHONY: pin-map pin-map-check
 pin-map: $(PIN_MAP_DEF)
 	$(PIN_MAP) --def $< --out doc/cluster_pin_map.csv
 
-# drop-in check of two abutted copies, beside and above each other
-# The bump phase is the hand-off's assumption, and a report of sign-off's power and ir at the worst
-# phase can be named where the outline is off the bump pitch.
-BUMP_PHASE := VDD=12.5 VSS=37.5
-DROP_IN_IR_REPORT ?=
+# the hand-off's pin map is the committed one
+pin-map-check: $(HANDOFF)/cluster/$(cluster_TOP)_pins.csv
+	@if cmp -s $< doc/cluster_pin_map.csv; then echo "PIN MAP PASS: $< equals doc/cluster_pin_map.csv"; \
+	else diff $< doc/cluster_pin_map.csv | head -20; echo "PIN MAP FAIL: $< differs from doc/cluster_pin_map.csv"; exit 1; fi
+
+# drop-in check: copies beside each other with no gap and above each other with the chip's channel
+# between them, at the least and greatest channel heights that the check derives; the links, bus and
+# full loops closed with the channel's wire, and the drop at every bump phase against the shares
+DROP_IN_SEGMENTS = $(foreach session,$(filter func_%,$(FLAT_SESSIONS)),$(CHECKS_BUILD)/flat/$(session)/edge_segments.tsv)
+DROP_IN_IR_REPORTS = $(FLAT_CLUSTER)/report.json $(foreach phase,$(IR_PHASES),build/signoff/cluster-y$(phase)/report.json)
+DROP_IN = python3 scripts/drop_in.py --tracks $(KIT_DIR)/openRoad/make_tracks.tcl --rc $(KIT_DIR)/setRC.tcl \
+  --limits signoff/cluster.limits.toml --tile-limits signoff/tile.limits.toml
 cluster_VIEWS := $(addprefix $(HANDOFF)/cluster/$(cluster_TOP),.lef _SS.lib _TT.lib _FF.lib)
 
 .PHONY: drop-in
-drop-in: $(cluster_VIEWS) scripts/drop_in.py scripts/drop_in.tcl signoff/cluster_feed_points.toml
-	python3 scripts/drop_in.py --lef $(HANDOFF)/cluster/$(cluster_TOP).lef --liberty $(HANDOFF)/cluster/$(cluster_TOP)_CORNER.lib \
-	  --tracks $(KIT_DIR)/openRoad/make_tracks.tcl --limits signoff/cluster.limits.toml \
-	  --feed-points signoff/cluster_feed_points.toml --bump-phase $(BUMP_PHASE) $(if $(DROP_IN_IR_REPORT),--ir-report $(DROP_IN_IR_REPORT)) \
+drop-in: $(cluster_VIEWS) scripts/drop_in.py scripts/drop_in.tcl
+	$(DROP_IN) --lef $(HANDOFF)/cluster/$(cluster_TOP).lef --liberty $(HANDOFF)/cluster/$(cluster_TOP)_CORNER.lib \
+	  --channel-rows least greatest --segments $(DROP_IN_SEGMENTS) \
+	  --ir-report $(DROP_IN_IR_REPORTS) --tile-report $(FLAT_TILE)/report.json \
 	  --timer "$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit" --out $(HANDOFF)/drop_in
 
 # tile port budgets against the tile's limits and constraints
@@ -64,19 +71,28 @@ drop-in: $(cluster_VIEWS) scripts/drop_in.py scripts/drop_in.tcl signoff/cluster
 tile-budgets:
 	python3 scripts/tile_budgets.py --table doc/tile_budgets.rst --config signoff/tile.toml --interface doc/interface.rst
 
-# each check once on a bad input, where it must fail
+# each check once on a bad input, where it must fail, and for the reason that the case names
+# $(call expect_failure,NAME,PATTERN,COMMAND)
+define expect_failure
+if $(3) > $(HANDOFF)/cases/$(1).log 2>&1; then echo "$(1): passed a bad input"; status=1; \
+elif ! grep -q -E '$(2)' $(HANDOFF)/cases/$(1).log; then echo "$(1): failed, but not on '$(2)'"; status=1; \
+else echo "$(1): fails as it should: $$(grep -m1 -E '$(2)' $(HANDOFF)/cases/$(1).log | sed 's/^ *//')"; fi;
+endef
+
 .PHONY: handoff-cases
-handoff-cases:
+handoff-cases: $(cluster_VIEWS)
 	@mkdir -p $(HANDOFF)/cases
 	@status=0; \
-	if $(PIN_MAP) --def tests/cases/pin_map_off_edge.def --out $(HANDOFF)/cases/pins.csv; then status=1; fi; \
-	if python3 scripts/drop_in.py --lef tests/cases/drop_in_shifted.lef --tracks $(KIT_DIR)/openRoad/make_tracks.tcl \
-	  --limits signoff/cluster.limits.toml --feed-points signoff/cluster_feed_points.toml --bump-phase $(BUMP_PHASE) \
-	  --geometry-only --out $(HANDOFF)/cases/drop_in; then status=1; fi; \
-	if python3 scripts/tile_budgets.py --table tests/cases/tile_budgets_drift.rst --config signoff/tile.toml \
-	  --interface doc/interface.rst; then status=1; fi; \
+	$(call expect_failure,pin_map_off_edge,off|edge,$(PIN_MAP) --def tests/cases/pin_map_off_edge.def --out $(HANDOFF)/cases/pins.csv) \
+	$(call expect_failure,drop_in_shifted,misplaced: east0_net1_rx,$(DROP_IN) --lef tests/cases/drop_in_shifted.lef --geometry-only --out $(HANDOFF)/cases/drop_in_shifted) \
+	$(call expect_failure,drop_in_shifted_channel,misplaced: north0_net1_tx,$(DROP_IN) --lef tests/cases/drop_in_shifted_channel.lef --geometry-only --out $(HANDOFF)/cases/drop_in_shifted_channel) \
+	$(call expect_failure,drop_in_low_channel,height: a 4.860 um channel,$(DROP_IN) --lef $(HANDOFF)/cluster/$(cluster_TOP).lef --geometry-only --channel-rows 18 --out $(HANDOFF)/cases/drop_in_low_channel) \
+	$(call expect_failure,drop_in_long_loop,^FAIL  24 full loops,$(DROP_IN) --lef $(HANDOFF)/cluster/$(cluster_TOP).lef --liberty $(HANDOFF)/cluster/$(cluster_TOP)_CORNER.lib \
+	  --channel-rows least --segments tests/cases/drop_in_long_loop.tsv --timer "$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit" --out $(HANDOFF)/cases/drop_in_long_loop) \
+	$(call expect_failure,feed_points_phases,bounding phases .* are not IR_PHASES,$(MAKE) --no-print-directory feed-points-check IR_PHASES="10.58 15.58 33.08") \
+	$(call expect_failure,tile_budgets_drift,differ|drift|FAIL,python3 scripts/tile_budgets.py --table tests/cases/tile_budgets_drift.rst --config signoff/tile.toml --interface doc/interface.rst) \
 	if [ $$status = 0 ]; then echo "HANDOFF CASES PASS: every check failed on its bad input"; \
-	else echo "HANDOFF CASES FAIL: a check passed a bad input"; fi; exit $$status
+	else echo "HANDOFF CASES FAIL: a check passed a bad input or failed for another reason"; fi; exit $$status
 
 # tile hand-off, as the tile's own target builds it
 tile_HANDOFF_FILES := $(notdir $(tile_HANDOFF))

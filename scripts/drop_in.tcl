@@ -2,6 +2,11 @@ read_liberty $::env(DROP_IN_LIBERTY)
 read_verilog $::env(DROP_IN_NETLIST)
 link_design $::env(DROP_IN_TOP)
 
+# the channel's wires between two copies above each other
+if {$::env(DROP_IN_SPEF) ne ""} {
+  read_spef $::env(DROP_IN_SPEF)
+}
+
 # each cluster on its own clock, one fabric clock for both
 set groups {}
 foreach port [get_ports clk_cluster_*] {

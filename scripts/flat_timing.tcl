@@ -580,6 +580,91 @@ if {$mode eq "func"} {
   set untimed [lsort -unique $untimed]
   row port "untimed ($direction side)" [llength $untimed] - note [join [lrange $untimed 0 3] " "]
 
+  # edge segments
+  # A link at the cluster's edge has its other end in a neighbouring cluster, so its full loop is summed by the drop-in check from the parts of both clusters: at the receiving end the full path from the tile's full register to the rx_full port and the forwarded clock from the rx_clk port to the write side, at the sending end the full path from the tx_full port to the first synchronizer stage and the clock from the sending tile's clock gate to the tx_clk port. Each part is written here, in ps.
+  set edge_rows {}
+
+  # data arrivals at the first and last point of the worst path through a pin: start, end, delay
+  proc path_delay {pin} {
+    set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      return {}
+    }
+    set end [lindex $ends 0]
+    set points [get_property $end points]
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    if {[get_ports -quiet $start] ne ""} {
+      # from a port, which no clock launches: along the path
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    } else {
+      # from a register: its clock pin's arrival to the end's, clock latency included, as the full sums take them
+      set launch [launch_arrival $start]
+      set arrival [latest [arrivals $finish]]
+      if {$launch eq "" || $arrival eq ""} {
+        return {}
+      }
+      set delay [expr {$arrival - $launch}]
+    }
+    list $start $finish $delay
+  }
+
+  proc edge_receive_segments {start end} {
+    global edge_rows
+    if {![regexp {^(\w+)_rx_full$} $end -> link] || ![regexp {^(.*)\.full(\[\d+\])?\$} $start -> receiver]} {
+      row edge "no receiver" "no receiver" 0 note "$start to $end"
+      return
+    }
+    set path [path_delay [get_ports $end]]
+    set write_side [get_pins -quiet [list $receiver.write_pointer*/CLK $receiver.g_flop_storage.storage*/CLK $receiver.g_regfile_storage.u_storage.u_macro/wclk]]
+    set clock_in ""
+    foreach sink $write_side {
+      set times [arrivals $sink r]
+      if {[dict exists $times ${link}_rx_clk]} {
+        set late [lindex [dict get $times ${link}_rx_clk] 1]
+        if {$clock_in eq "" || $late > $clock_in} {
+          set clock_in $late
+        }
+      }
+    }
+    if {![llength $path] || $clock_in eq ""} {
+      row edge "no segment" "no segment" 0 note "$link receive"
+      return
+    }
+    lappend edge_rows [list $link receive full [format %.1f [lindex $path 2]] "[lindex $path 0] to $end"]
+    lappend edge_rows [list $link receive clock [format %.1f $clock_in] "$link\_rx_clk to $receiver write side"]
+  }
+
+  foreach tile $tiles {
+    foreach network {1 2} {
+      set pin [get_pins -quiet $tile/${direction}_net${network}_tx_full]
+      if {$pin eq ""} continue
+      set path [path_delay $pin]
+      if {![llength $path]} continue
+      lassign $path start end full_in
+      if {[get_ports -quiet $start] eq ""} continue
+      if {![regexp {^(\w+)_tx_full$} $start -> link] || ![regexp {^(.*)\.u_full_sync\.stage_1(\[(\d+)\])?\$} $end -> sender - index]} {
+        row edge "no sender" "no sender" 0 note "$start to $end"
+        continue
+      }
+      if {$index eq ""} { set index 0 }
+      set gate [get_pins -quiet "$sender.g_direction\[$index\].u_clock_gate.u_icg/CLK"]
+      set port_times [arrivals ${link}_tx_clk r]
+      set gate_times [expr {$gate eq "" ? {} : [arrivals $gate r]}]
+      # the port carries the forwarded clock, generated from clk_cluster, whose arrival there counts from clk_cluster's source
+      set clock_out ""
+      if {[dict exists $port_times ${link}_tx_clk] && [dict exists $gate_times clk_cluster]} {
+        set clock_out [expr {[lindex [dict get $port_times ${link}_tx_clk] 1] - [lindex [dict get $gate_times clk_cluster] 1]}]
+      }
+      if {$clock_out eq ""} {
+        row edge "no clock" "no clock" 0 note "$link send"
+        continue
+      }
+      lappend edge_rows [list $link send full [format %.1f $full_in] "$start to $end"]
+      lappend edge_rows [list $link send clock [format %.1f $clock_out] "$sender clock gate to $link\_tx_clk"]
+    }
+  }
+
   # full sums
   # for each link whose receiver takes this session's side: the full path from the receiver's full register to the sender's first synchronizer stage, and the forwarded clock from the sender's clock gate to the receiver's write side
   set links {}
@@ -598,7 +683,10 @@ if {$mode eq "func"} {
       continue
     }
     lassign $path start end
-    if {[get_ports -quiet [list $start $end]] ne ""} continue
+    if {[get_ports -quiet [list $start $end]] ne ""} {
+      edge_receive_segments $start $end
+      continue
+    }
     set launch [launch_arrival $start]
     set arrival [latest [arrivals [get_pins $end]]]
     if {$launch eq "" || $arrival eq ""} {
@@ -645,6 +733,16 @@ if {$mode eq "func"} {
     }
     row full $class [expr {$full_delay + $clock_delay}] 2500 max [format "%s <- %s, full %.1f + clock %.1f ps" $receiver $sender $full_delay $clock_delay]
   }
+}
+
+# edge segments for the drop-in check
+if {[info exists edge_rows]} {
+  set stream [open $out/edge_segments.tsv w]
+  puts $stream [join {link way segment delay_ps path} \t]
+  foreach entry $edge_rows {
+    puts $stream [join $entry \t]
+  }
+  close $stream
 }
 
 # results

@@ -97,16 +97,20 @@ def edges_touched(box, die, tolerance=1e-6):
     return touched
 
 
-def read_config(path):
-    """[[timing.port]] entries of a sign-off configuration and every file it includes."""
+def read_config(path, variables=None):
+    """[[timing.port]] entries of a sign-off configuration and every file it includes, its [vars] at their defaults."""
     with open(path, "rb") as handle:
         data = tomllib.load(handle)
+    variables = dict(variables or {})
+    variables.update(data.get("vars", {}))
     entries = list(data.get("timing", {}).get("port", []))
     includes = data.get("include", [])
     if isinstance(includes, str):
         includes = [includes]
     for include in includes:
-        entries += read_config(include)
+        for name in sorted(variables, key=len, reverse=True):
+            include = include.replace(f"${name}", str(variables[name]))
+        entries += read_config(include, variables)
     return entries
 
 
