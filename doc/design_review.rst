@@ -9,7 +9,8 @@ the timeout setting and the cell clock muxes), and rows R26 and R27 from the lin
 to O4 come from the review of the floorplan revision at RTL freeze (the 200 x 400 um outline), and
 rows N1 to N5 from the review of the revised plan by a reviewer who got only the requirements and
 the plan. Rows D1 to D3 come from the same kind of review of the next change, which moved the
-dispatch and arbiter to mid-height. Each
+dispatch and arbiter to mid-height, and rows H1 to H5 from the review of the chip floorplan that
+the cluster is handed off for (a channel of the chip below every cluster row). Each
 row gives the failing case, the fix made in the plan or the reason for none, and the run that
 covers it.
 
@@ -337,4 +338,65 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
      - Plan text fixed: each strip is centred on its tile's clock pin, at 45%, with the divider's
        box inside it.
      - cluster floorplan (fence report)
-
+   * - H1
+     - The drop at the worst bump phase was never measured. Columns abut at 200 um, four pitches,
+       so only the phase in y moves, by the channel's height from row to row. At some phases the
+       edge row of pads lands only partly on the cluster and the edge strip is fed from a row up
+       to a pitch away; scaling the hand-off phase's figures gave about 2.04% for VSS against
+       2.0%. The plan also said the grid would not change.
+     - high
+     - The cluster's share and the sum with the tile's hold at the worst phase in y over one
+       pitch, partly landed pads included, shown by runs at the phases that bound it, and the grid
+       is strengthened before the release if a phase fails. The x phase is fixed.
+       ``scripts/feed_points.py`` generates the feed points at any phase, and its survey of one
+       pitch names, for each rail and edge, the phase whose nearest feeding row stands farthest
+       from the edge: 10.58, 15.58, 33.08 and 38.08 um. Sign-off's grid, power and ir checks run
+       at each (``make cluster-ir-phases``).
+     - sign-off's grid, power and ir at the hand-off phase and the six bounding phases (``make
+       cluster-ir-phases``, run handoff_4 at 029d26f): every phase passes, the worst VSS 1.91%
+       at 35.58 um, 2.77% with the tile; the grid is unchanged. Feed point check seen failing on
+       a phase list that is not the survey's (``make handoff-cases``)
+   * - H2
+     - The ``full`` loop crosses the channel twice (forwarded clock down, ``full`` back). A budget
+       of 1.25 ns a cluster plus the channel gives 2.6 ns, which lets a third sender edge into
+       the loop and 19 words into 18 free entries at divide-by-1 into divide-by-4.
+     - high
+     - Each cluster's own segments take at most 1.15 ns, as the cluster's constraints already
+       bound them, which leaves 0.2 ns for both crossings. The flat timing writes each edge
+       link's segments, and the drop-in check sums the sending and receiving clusters' segments
+       and both crossings of every north-south and east-west link against 2.5 ns.
+     - drop-in check, ``full`` loops (``make drop-in``, run handoff_4): 24 loops pass at 19 and
+       119 rows, worst 758.0 ps; seen failing on a made-up 2,550 ps loop (``make handoff-cases``)
+   * - H3
+     - The 186 pins' escape needs only about 5 to 6 um; the row's through wiring sets the
+       channel's height, and a crossing wire's load reaches the 10 fF that the outputs are
+       signed off with at some tens of um of M5.
+     - medium
+     - The chip sets the height. The integration notes give the least height (19 rows, 5.13 um,
+       from the escape onto M4 and M6) and the greatest that the cluster's figures cover (119
+       rows, 32.13 um, where ``pass_south_out[136]`` reaches 10 fF with its partner's 4.45 fF),
+       and the drop-in check runs at both.
+     - drop-in check at 19 and 119 rows (run handoff_4): links and bus close at SS, TT and FF,
+       heaviest crossing load 9.97 fF at 119 rows; seen failing on an 18-row channel (``make
+       handoff-cases``)
+   * - H4
+     - 200 um is not a whole number of M5 pitches (0.048 um), so in two columns of three the
+       cluster's M5 pins stand 16 or 32 nm off the chip's own M5 tracks.
+     - medium
+     - Crossings are wires at each pin's own x, and the channel's wiring uses the track grid of
+       the cluster it reaches, as the integration notes state.
+     - drop-in check, crossings (run handoff_4): 856 pairs at the same x and layer, on the
+       cluster's tracks; seen failing on a pin moved by 48 nm across the channel and beside
+       (``make handoff-cases``)
+   * - H5
+     - A chip of many clusters leaves the boundary clusters' outer links without partners, with
+       ``rx_clk`` into the write-clock mux and ``tx_full`` into a synchronizer left floating.
+       The fabric clock's skew between clusters is not stated either, though the bus's hold
+       across the channel depends on it.
+     - medium
+     - The integration notes state the boundary ties (receive inputs low, ``tx_full`` high, the
+       direction never selected) and the ``clk_fabric`` skew that the bus's measured margins
+       allow between two clusters.
+     - drop-in check, boundary and bus (run handoff_4): on each of the west and east edges 272
+       inputs tied low and 8 tied high, 280 outputs open; the bus's least margin, +143.7 ps of
+       hold at FF, gives 143 ps of ``clk_fabric`` skew

@@ -2,20 +2,106 @@ Ottawa-DSPC integration notes
 =============================
 
 The cluster (``dspc_cluster``) is a 200 x 400 um block that drops into the chip floorplan
-unchanged and abuts copies of itself on all four sides. Both sides are whole multiples of the
-chip's 50 um bump pitch, so every copy sees the bumps at the same places. The core inside the die
-holds 1,473 rows of 0.27 um and 3,667 sites of 0.054 um, inset by 4 rows and 18 sites from each
-edge, so no supply shape of the cluster reaches its edge. The tiles (``dspc_tile``, 61.992 x 94.5
-um, 1,148 sites by 350 rows) stand in four rows with 3.996 um channels and a 5 um ring, west tiles
-in R0 and east tiles mirrored (MY), with a 65.976 um spine between the columns.
+unchanged. The core inside the die holds 1,473 rows of 0.27 um and 3,667 sites of 0.054 um, inset
+by 4 rows and 18 sites from each edge, so no supply shape of the cluster reaches its edge. The
+tiles (``dspc_tile``, 61.992 x 94.5 um, 1,148 sites by 350 rows) stand in four rows with 3.996 um
+channels and a 5 um ring, west tiles in R0 and east tiles mirrored (MY), with a 65.976 um spine
+between the columns.
 
 Signals use M1 to M7, with M6 and M7 only over the tiles, where the supply straps take about half
 of M6 and a fifth of M7. M8 and M9 carry the cluster's supply straps, so the chip routes no signals
-across the cluster on those layers. The cluster's routing
-tracks repeat from its own south-west corner, so a chip route that reaches a cluster pin must use
-the cluster's grid. Abutted copies meet pin to pin and need no route.
+across the cluster on those layers. The cluster's routing tracks repeat from its own south-west
+corner, so a chip route that reaches a cluster pin must use the cluster's grid.
+
+Chip floorplan
+--------------
+
+The requirements place the stream ports, clocks, resets and scan on the south edge and links and
+the pass-through bus on both the north and the south edge, and they do not give the chip's
+floorplan. The cluster is handed off for the following floorplan, which changes no RTL, floorplan
+or pin of the cluster.
+
+* Rows. Clusters abut east to west with no gap, each west link meeting its neighbour's east link
+  pin to pin on M4. The width of 200 um is four bump pitches, so every column sees the bumps at
+  the same phase in x.
+* Channel. Every cluster's south edge faces a horizontal channel of the chip that runs the length
+  of the row and carries the chip's stream, clock, reset and test wiring to the 186 pins between
+  the bus lanes at the spine. The bottom row's channel lies between it and the south media
+  engines. The top row's north links and bus meet the north media engines at the same x and
+  layer.
+* Crossings. North-south links and the bus cross the channel straight, as wires at each pin's own
+  x and layer (M5 or M7) with no cell. A link's data, valid and forwarded clock cross as one
+  matched bundle, with ``full`` beside them. The M5 pitch (0.048 um) does not divide 200 um
+  (4,166.7 pitches), so the chip's own M5 tracks stand 16 or 32 nm off the pins of two columns in
+  three; the crossings and the channel's wiring use the track grid of the cluster they reach, which
+  repeats from that cluster's south-west corner.
+* Boundary. A cluster on the chip's west or east boundary has links with no partner. Their
+  receive inputs are tied low (``*_rx_clk``, ``*_rx_valid``, ``*_rx_data``), so the receiver sees
+  an idle link with a stopped clock, and ``*_tx_full`` is tied high, so the sender sees a full
+  receiver and never sends; the outputs (``*_tx_clk``, ``*_tx_valid``, ``*_tx_data``,
+  ``*_rx_full``) are left open. The programs never select such a direction in a switch.
+
+Channel height
+~~~~~~~~~~~~~~
+
+The chip sets the channel's height, since the row's through wiring decides it. The cluster's
+figures cover any height between the two below, and ``make drop-in`` checks both.
+
+* Least: 19 rows (5.13 um). The 186 pins (93 on M5, 93 on M7, between x = 87.0 and 98.8 um)
+  each drop into the channel at their own x and turn onto a horizontal track of their own, on M4
+  (0.048 um pitch) or M6 (0.064 um), between and under the bus's crossing lanes, which stand at
+  x = 86.4 um and below and at x = 113.5 um and above. A height H gives floor(H / 0.048) +
+  floor(H / 0.064) tracks, 186 at 5.13 um and 181 at 18 rows (4.86 um). The row's through wiring
+  to the next clusters comes on top of this.
+* Greatest: 119 rows (32.13 um). A crossing wire loads its output with the wire and the
+  partner's input, against the 10 fF that the outputs are signed off with. With the kit's
+  figures for M5 (0.172 fF/um, 19.3 ohm/um) and M7 (0.147 fF/um, 12.5 ohm/um) and the largest
+  input capacitance of each partner pin over SS, TT and FF in the cluster's views, the first
+  output to reach 10 fF is ``pass_south_out[136]`` on M5, whose partner ``pass_south_in[136]``
+  takes 4.45 fF, at 32.3 um of wire. The links and the bus close at both heights (below).
+
+Timing across the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drop-in`` times two copies beside each other and two above each other with the channel's
+wire on every crossing, as a distributed RC of the pin's layer at the kit's figures, at SS, TT
+and FF and at the least and greatest heights. In run handoff_4 (commit 029d26f, on this build of the cluster's views):
+
+=================  ======================  ===================  =================
+placing            group                   setup, worst (SS)    hold, worst (FF)
+=================  ======================  ===================  =================
+beside, no gap     east to west links      +447.1 ps            +121.2 ps
+beside, no gap     west to east links      +443.9 ps            +120.6 ps
+above, 19 rows     north to south links    +370.6 ps            +124.5 ps
+above, 19 rows     south to north links    +327.7 ps            +149.4 ps
+above, 19 rows     ``pass_north_in``       +390.0 ps            +157.0 ps
+above, 19 rows     ``pass_south_in``       +411.7 ps            +143.7 ps
+above, 119 rows    north to south links    +362.1 ps            +128.0 ps
+above, 119 rows    south to north links    +329.2 ps            +153.3 ps
+above, 119 rows    ``pass_north_in``       +366.1 ps            +166.1 ps
+above, 119 rows    ``pass_south_in``       +386.7 ps            +153.6 ps
+=================  ======================  ===================  =================
+
+The fabric clock skew that the chip may leave between two abutted clusters is the least margin of
+the bus in either direction: a later clock in the upper cluster takes from the hold of the bus
+that enters it and from the setup of the bus that leaves it. The least is the hold of ``pass_south_in`` at
+FF with the least height, +143.7 ps, against a least setup of +366.1 ps, so the chip may leave up
+to 143 ps of ``clk_fabric`` skew between two abutted clusters in either direction.
+
+``full`` is asynchronous at both ends, and the loop of a link between two clusters (forwarded
+clock from the sending tile's clock gate to the receiving write side, ``full`` from the receiving
+tile's register to the sender's first synchronizer stage) must stay within 2.5 ns. Each cluster's
+own segments take at most 1.15 ns, which leaves 0.2 ns for the two crossings. The check sums, for
+every east-west and north-south link, the sending cluster's segments and the receiving cluster's
+segments as the flat timing measures them at the edge ports with the outputs loaded at 10 fF,
+and both crossings as the wire's delay into the partner pin. In run handoff_4
+every one of the 24 loops (16 east-west, 8 north-south) closes with more than 1.7 ns to spare.
+The worst is ``south0_net1`` into ``north0_net1`` across the channel: 327.6 ps in the sending
+cluster, 425.6 ps in the receiving one, and 0.3 ps of crossings at 19 rows or 4.8 ps at 119 rows,
+753.5 and 758.0 ps in all. Each cluster's part stays under 430 ps against its 1.15 ns.
 
 Pin map
+-------Pin map
 -------
 
 Every signal pin is listed in ``doc/cluster_pin_map.csv`` with its edge, layer, centre, the clock
@@ -41,8 +127,9 @@ and bit), and a north pin at the x of its partner on the south edge. On the east
 wires jog between each tile's pin rows and the edge pins, because the mirrored tile has its
 ``rx`` pins where the west tile has them. Each bus bit enters one edge at the x where it leaves
 the other, alternately on M5 and M7, so the bus runs straight through a column of clusters.
-``make drop-in`` places copies of the cluster abstract beside and above each other and checks
-every pair, then times the abutted links and the bus with the clusters' own timing views.
+``make drop-in`` places copies of the cluster abstract beside each other and above each other
+across the channel and checks every pair, then times the links and the bus with the clusters' own
+timing views and the channel's wire.
 
 Port budgets
 ------------
@@ -65,27 +152,25 @@ and each ``*_rx_clk`` at 1.25 ns. Each ``*_tx_clk`` is generated from ``clk_clus
 ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in ``shift``. The tile's own
 budgets are in *Tile port budgets*.
 
-Abutted links
-~~~~~~~~~~~~~
+Links between clusters
+~~~~~~~~~~~~~~~~~~~~~~
 
 A link between two clusters is timed against its forwarded clock at the pins. The sending
 cluster's data lies within 500 ps of its ``tx_clk`` (output delay 750 ps), and the receiving
 cluster accepts data up to 500 ps after its ``rx_clk`` (input delay 500 ps). The two delays add
-to 1,250 ps, exactly the period, so the link closes with the pins abutted, and any wire between
-two clusters must carry data and clock as a matched bundle.
+to 1,250 ps, exactly the period, so the link closes only if the wire between two clusters carries
+data and clock as a matched bundle: beside each other the pins abut, and across the channel the
+bundle's wires have the one length of the channel's height on one layer.
 
-``full`` is asynchronous at both ends. Each cluster's share of the 2.5 ns flat bound is 1.25 ns,
-and the cluster's own budgets use at most 1.15 ns of it, which leaves about 0.1 ns for a wire
-between two clusters. A neighbor sending at 800 MHz into a tile at divide-by-4 is the case that
-sizes ``full``.
+``full`` is asynchronous at both ends (*Chip floorplan*, Timing across the channel). A neighbour
+sending at 800 MHz into a tile at divide-by-4 is the case that sizes ``full``.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
 
-The bus has 500 ps in and 500 ps out at each edge on ``clk_fabric``. Two abutted clusters add to
-1.0 ns, one fabric period, between the last station of one and the first station of the next, so
-the skew of ``clk_fabric`` between two clusters is closed by the chip. Edge to edge the bus takes
-three fabric cycles.
+The bus has 500 ps in and 500 ps out at each edge on ``clk_fabric``. Two clusters add to 1.0 ns,
+one fabric period, between the last station of one and the first station of the next, with the
+channel's wire between them. Edge to edge the bus takes three fabric cycles.
 
 Clocks, resets and test
 -----------------------
@@ -111,13 +196,47 @@ own port pair, at most 1,500 flops a chain.
 Supply
 ------
 
-The cluster has one supply (VDD, VSS), fed from the chip's bumps at a 50 um pitch. A bump's 16
-um pad lands on the M9 straps beneath it, and those crossings are the cluster's feed points
-(``signoff/cluster_feed_points.toml``, generated by ``flow/cluster/feed_points.tcl``). The bump
-phase is a hand-off assumption: VDD bumps stand at 12.5 + 50i um and VSS bumps at 37.5 + 50i um
-from the cluster's south-west corner, in both x and y. No bump row or column then falls on the
-cluster's edge, and each rail has 32 whole pads over the cluster. A chip whose bumps have another
-phase against the cluster must repeat the cluster's drop analysis.
+The cluster has one supply (VDD, VSS), fed from the chip's bumps at a 50 um pitch, VDD and VSS
+on grids offset by half a pitch in x and in y. A bump's 16 um pad feeds the crossings of the
+cluster's M9 and M8 straps of its rail that lie under it; a pad that lands only partly on the
+cluster, at its north or south edge, feeds the crossings under the part that lands. Those
+crossings are the cluster's feed points, generated from the cluster's straps by
+``scripts/feed_points.py`` for a given bump phase (``make feed-points``).
+
+Since the cluster is four pitches wide, every column sees one phase in x: VDD bump columns at
+12.5 + 50i um and VSS columns at 37.5 + 50i um from the cluster's south-west corner. The phase in
+y moves from row to row by the channel's height, so the cluster is signed off at every phase in
+y. The feed points change only where a pad's edge passes an M8 strap's edge, which divides one
+pitch into 20 sets for each rail. The rows of feed points move with the phase while the loads
+stay put, and the drop at a load grows with its distance from the nearest feed point, so the
+survey of ``make feed-points`` ranks the sets by the largest distance from a point to its nearest
+feed point, in three regions where the drop peaks: the south edge strip (where the stream buffers
+stand), the north edge strip, and the tiles' mid-height rows (along which each tile's 27.2 mW
+enters). The distance is a proxy for the drop, not the drop. For each rail and region it names
+the set that is worst by that proxy, six phases in all, the bumps moved up by 10.58, 13.08, 15.58, 33.08, 35.58 and
+38.08 um from the hand-off phase (VDD rows at 12.5 + 50j um, VSS rows at 37.5 + 50j um), and
+``make cluster-ir-phases`` runs the sign-off command's grid, power and drop checks at each, with
+the sum with the tile's drop.
+
+In run handoff_4 (commit 029d26f), with each tile's 27.2 mW and the tile's own
+drop of 0.50% (VDD) and 0.86% (VSS):
+
+==================================  ===============  ===============  ==============
+bumps moved up, bounding            VDD, cluster     VSS, cluster     sum, worst rail
+==================================  ===============  ===============  ==============
+0 (hand-off phase)                  1.44%            1.76%            2.62%
+10.58 um (VSS, south edge)          1.61%            1.81%            2.68%
+13.08 um (VDD, tiles)               1.71%            1.39%            2.26%
+15.58 um (VSS, north edge)          1.61%            1.52%            2.39%
+33.08 um (VDD, south edge)          1.76%            1.81%            2.67%
+35.58 um (VSS, tiles)               1.17%            1.91%            2.77%
+38.08 um (VDD, north edge)          1.20%            1.82%            2.69%
+==================================  ===============  ===============  ==============
+
+The worst phase is the bumps moved up by 35.58 um (VSS rows at 23.08 + 50j um), where the VSS
+drop is 1.91% against the cluster's 2.0%, at the west tile of the third row (``u_tile_w2``),
+whose mid-height row then stands about 21 um from the nearest row of VSS feed points, and the
+sum with the tile is 2.77% against 3%. The grid holds at every phase, so it was not changed.
 
 Of the 3% static drop allowed from the feed points to any cell, the cluster takes 2.0% and each
 tile 1.0%. The drop from the package to the bumps is the chip's.
