@@ -7,7 +7,7 @@
 # the tiles' mid-height rows, along which each tile's current enters.
 FEED_POINTS = python3 scripts/feed_points.py --def build/cluster/floorplan.def
 FEED_POINTS_SURVEY = $(FEED_POINTS) --survey --macro dspc_tile=$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1x\2/p' build/tile/views/dspc_tile.lef)
-IR_PHASES := 10.58 13.08 15.58 33.08 35.58 38.08
+IR_PHASES := 8.08 10.58 13.08 15.58 33.08 35.58 38.08 40.58
 FEED_POINTS_BUILD := build/checks/feed_points
 
 .PHONY: feed-points feed-points-check cluster-ir-phases
@@ -39,11 +39,11 @@ feed-points-check: build/cluster/floorplan.odb build/tile/views.odb
 	else echo "FEED POINTS FAIL"; fi; exit $$status
 
 # the grid, power and drop checks of sign-off at each bounding phase, each on its own folder and all
-# side by side on two cores each, then the sum with the tile's drop
+# side by side on one core each, then the sum with the tile's drop
 cluster-ir-phases: build/cluster/final.def build/cluster/final.gds build/cluster/synth.v
 	@mkdir -p build/signoff
 	@status=0; pids=""; for phase in $(IR_PHASES); do \
-	  signoff run signoff/cluster.toml -D phase=-y$$phase --only grid,power,ir -j 2 --out build/signoff/cluster-y$$phase \
+	  signoff run signoff/cluster.toml -D phase=-y$$phase --only grid,power,ir -j 1 --out build/signoff/cluster-y$$phase \
 	    > build/signoff/cluster-y$$phase.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

@@ -7,9 +7,11 @@ crossings under the part that lands. The bump columns stand at a fixed phase in 
 cluster's width is a whole number of pitches; the phase in y moves from row to row of clusters,
 by the height of the chip's channel.
 
-With --survey the script steps the y phase over one pitch, groups the phases that give the same
-feed points, and names for each rail and each edge (south, north) the group that leaves some point
-of the core farthest from its nearest feed point: those groups bound the worst drop.
+With --survey the script goes over one pitch of the y phase, groups the phases that give the same
+feed points, and ranks the groups of each rail by the largest distance from a point of a region
+(the south and north edge strips, and the mid-height rows of the macros given) to its nearest
+feed point. The distance is a proxy for the drop, so every group within a band of the worst is
+named, and the drop is run at each.
 """
 
 import argparse
@@ -176,6 +178,8 @@ def main():
     parser.add_argument("--survey", action="store_true", help="go over one pitch of the phase and name the bounding phases")
     parser.add_argument("--strip", type=float, default=50.0, help="depth of the edge strips that the survey judges, in um")
     parser.add_argument("--grid", type=float, default=1.0, help="spacing of the points that the survey judges, in um")
+    parser.add_argument("--band", type=float, default=0.05,
+                        help="the survey names every set whose distance is within this share of the worst")
     parser.add_argument("--macro", nargs="*", default=[], metavar="NAME=WxH",
                         help="macros that draw their current along their mid-height row, judged as regions of the survey")
     args = parser.parse_args()
@@ -238,12 +242,17 @@ def main():
                 group["holes"] = {edge: farthest(group["points"], region, args.grid) for edge, region in regions.items()}
                 print(f"  {group['first']:8.3f} to {group['last']:7.3f}  {len(group['points']):6}  "
                       + "  ".join(f"{group['holes'][edge][0]:12.2f}" for edge in regions))
+            # the distance only ranks the sets, so every set within the band of the worst is named
             for edge in regions:
-                worst = max(groups, key=lambda group: group["holes"][edge][0])
-                middle = round(((worst["first"] + worst["last"]) / 2) % args.pitch, 2)
-                bounding.setdefault(middle, []).append(f"{rail} {edge}")
-                print(f"  worst at {edge}: {worst['holes'][edge][0]:.2f} um from {worst['holes'][edge][1]} to the "
-                      f"nearest feed point, phase moved {worst['first']:.3f} to {worst['last']:.3f} um")
+                worst = max(group["holes"][edge][0] for group in groups)
+                for group in sorted(groups, key=lambda group: -group["holes"][edge][0]):
+                    if group["holes"][edge][0] < worst * (1 - args.band):
+                        break
+                    middle = round(((group["first"] + group["last"]) / 2) % args.pitch, 2)
+                    bounding.setdefault(middle, []).append(f"{rail} {edge}")
+                    print(f"  {'worst' if group['holes'][edge][0] == worst else 'near the worst'} at {edge}: "
+                          f"{group['holes'][edge][0]:.2f} um from {group['holes'][edge][1]} to the nearest feed point, "
+                          f"phase moved {group['first']:.3f} to {group['last']:.3f} um")
         print("bounding phases: " + "; ".join(f"{shift:g} um ({', '.join(names)})" for shift, names in sorted(bounding.items())))
     return 0
 
