@@ -349,12 +349,13 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        pitch, partly landed pads included, shown by runs at the phases that bound it, and the grid
        is strengthened before the release if a phase fails. The x phase is fixed.
        ``scripts/feed_points.py`` generates the feed points at any phase, and its survey of one
-       pitch names, for each rail and edge, the phase whose nearest feeding row stands farthest
-       from the edge: 10.58, 15.58, 33.08 and 38.08 um. Sign-off's grid, power and ir checks run
-       at each (``make cluster-ir-phases``).
+       pitch ranks the feed point sets by the distance from a point of the edge strips and the
+       tiles' current rows to its nearest feed point and names every set within 5% of the worst:
+       8.08, 10.58, 13.08, 15.58, 33.08, 35.58, 38.08 and 40.58 um. Sign-off's grid, power and ir
+       checks run at each (``make cluster-ir-phases``).
      - sign-off's grid, power and ir at the hand-off phase and the six bounding phases (``make
-       cluster-ir-phases``, run handoff_4 at 029d26f): every phase passes, the worst VSS 1.91%
-       at 35.58 um, 2.77% with the tile; the grid is unchanged. Feed point check seen failing on
+       cluster-ir-phases``, run handoff_4 at 029d26f and 713e151): every phase passes, the worst
+       VSS 1.92% at 40.58 um, 2.78% with the tile; the grid is unchanged. Feed point check seen failing on
        a phase list that is not the survey's (``make handoff-cases``)
    * - H2
      - The ``full`` loop crosses the channel twice (forwarded clock down, ``full`` back). A budget

@@ -212,31 +212,36 @@ stay put, and the drop at a load grows with its distance from the nearest feed p
 survey of ``make feed-points`` ranks the sets by the largest distance from a point to its nearest
 feed point, in three regions where the drop peaks: the south edge strip (where the stream buffers
 stand), the north edge strip, and the tiles' mid-height rows (along which each tile's 27.2 mW
-enters). The distance is a proxy for the drop, not the drop. For each rail and region it names
-the set that is worst by that proxy, six phases in all, the bumps moved up by 10.58, 13.08, 15.58, 33.08, 35.58 and
-38.08 um from the hand-off phase (VDD rows at 12.5 + 50j um, VSS rows at 37.5 + 50j um), and
-``make cluster-ir-phases`` runs the sign-off command's grid, power and drop checks at each, with
-the sum with the tile's drop.
+enters). The distance is a proxy for the drop, not the drop, so the
+survey names, for each rail and region, every set within 5% of the worst by that proxy: eight
+phases, the bumps moved up by 8.08, 10.58, 13.08, 15.58, 33.08, 35.58, 38.08 and 40.58 um from
+the hand-off phase (VDD rows at 12.5 + 50j um, VSS rows at 37.5 + 50j um). ``make
+cluster-ir-phases`` runs the sign-off command's grid, power and drop checks at each, with the sum
+with the tile's drop.
 
-In run handoff_4 (commit 029d26f), with each tile's 27.2 mW and the tile's own
-drop of 0.50% (VDD) and 0.86% (VSS):
+In run handoff_4 (commits 029d26f and 713e151), with each tile's 27.2 mW and the tile's own drop
+of 0.50% (VDD) and 0.86% (VSS):
 
 ==================================  ===============  ===============  ==============
-bumps moved up, bounding            VDD, cluster     VSS, cluster     sum, worst rail
+bumps moved up, bounding            VDD, cluster     VSS, cluster     larger sum    
 ==================================  ===============  ===============  ==============
 0 (hand-off phase)                  1.44%            1.76%            2.62%
+8.08 um (VDD, tiles)                1.68%            1.65%            2.51%
 10.58 um (VSS, south edge)          1.61%            1.81%            2.68%
 13.08 um (VDD, tiles)               1.71%            1.39%            2.26%
 15.58 um (VSS, north edge)          1.61%            1.52%            2.39%
 33.08 um (VDD, south edge)          1.76%            1.81%            2.67%
 35.58 um (VSS, tiles)               1.17%            1.91%            2.77%
 38.08 um (VDD, north edge)          1.20%            1.82%            2.69%
+40.58 um (VSS, tiles)               1.16%            1.92%            2.78%
 ==================================  ===============  ===============  ==============
 
-The worst phase is the bumps moved up by 35.58 um (VSS rows at 23.08 + 50j um), where the VSS
-drop is 1.91% against the cluster's 2.0%, at the west tile of the third row (``u_tile_w2``),
-whose mid-height row then stands about 21 um from the nearest row of VSS feed points, and the
-sum with the tile is 2.77% against 3%. The grid holds at every phase, so it was not changed.
+The worst phase is the bumps moved up by 40.58 um (VSS rows at 28.08 + 50j um), where the VSS
+drop is 1.92% against the cluster's 2.0%, at the west tile of the south row (``u_tile_w0``),
+whose mid-height row then stands about 22 um from the nearest row of VSS feed points, and the sum with the tile
+is 2.78% against 3%. The proxy ranked that phase second for the tiles' rows, after 35.58 um
+(1.91%), which is why the survey names every set near the worst. The grid holds at every phase,
+so it was not changed, and the bump phase is no longer an assumption of the hand-off.
 
 Of the 3% static drop allowed from the feed points to any cell, the cluster takes 2.0% and each
 tile 1.0%. The drop from the package to the bumps is the chip's.

@@ -18,16 +18,25 @@ Feed point survey
 of the y phase for each rail. The first survey judged the edge strips alone and named four
 phases (10.58, 15.58, 33.08, 38.08 um); at 38.08 um the worst VSS drop (1.82%) stood on a tile
 (``u_tile_w2``), away from both edges, so the survey was extended to the tiles' mid-height rows,
-which added 13.08 um (VDD) and 35.58 um (VSS).
+which added 13.08 um (VDD) and 35.58 um (VSS). Two probes were then run beside the proxy's worst
+for the tiles' VSS, at 36.83 um (the wider set next to it, 1.820%, the same set as 38.08 um and
+the same figure) and at 40.58 um (the runner-up, 1.920%, worse than the 1.908% at 35.58 um), so
+the distance proxy ranks the sets without ordering the drop. The survey now names every set
+within 5% of a region's worst, which added 8.08 um and 40.58 um (713e151).
 
 .. code-block:: text
 
    VDD worst at south: 53.68 um from (200.0, 0.0), phase moved 32.830 to 33.330 um
    VDD worst at north: 56.81 um from (200.0, 400.0), phase moved 37.830 to 38.330 um
    VDD worst at dspc_tile: 34.28 um from (194.008, 150.786), phase moved 12.830 to 13.330 um
+   VDD near the worst at dspc_tile: 33.02 um, phase moved 7.830 to 8.330 um
+   VDD near the worst at dspc_tile: 32.65 um, phase moved 8.330 to 12.830 um
    VSS worst at south: 54.83 um from (0.0, 0.0), phase moved 10.330 to 10.830 um
    VSS worst at north: 53.87 um from (0.0, 400.0), phase moved 15.330 to 15.830 um
    VSS worst at dspc_tile: 33.76 um from (5.04, 347.778), phase moved 35.330 to 35.830 um
+   VSS near the worst at dspc_tile: 33.44 um, phase moved 40.330 to 40.830 um
+   VSS near the worst at dspc_tile: 32.23 um, phase moved 35.830 to 40.330 um
+   bounding phases: 8.08, 10.58, 13.08, 15.58, 33.08, 35.58, 38.08, 40.58 um
 
 Static drop at each phase
 -------------------------
@@ -36,17 +45,20 @@ Static drop at each phase
 bumps moved up                 VDD, cluster (worst point)   VSS, cluster (worst point)   sum
 =============================  ===========================  ===========================  =========
 0, hand-off                    1.436%                       1.759%                       2.623%
+8.08 um                        1.684% (u_tile_e1)           1.645% (spine, y = 9.2)      2.509%
 10.58 um                       1.611% (u_tile_e1)           1.814% (spine, y = 9.2)      2.679%
 13.08 um                       1.712% (u_tile_e1)           1.391% (u_tile_w0)           2.256%
 15.58 um                       1.615% (u_tile_e1)           1.524% (u_tile_w3)           2.389%
 33.08 um                       1.760% (spine, y = 8.9)      1.806% (u_tile_w3)           2.670%
 35.58 um                       1.167% (spine, y = 8.9)      1.908% (u_tile_w2)           2.773%
+36.83 um, probe                1.167% (spine, y = 8.9)      1.820% (u_tile_w2)           2.684%
 38.08 um                       1.200% (spine, y = 8.9)      1.820% (u_tile_w2)           2.685%
+40.58 um                       1.163% (u_tile_e1)           1.920% (u_tile_w0)           2.784%
 =============================  ===========================  ===========================  =========
 
-The sum is the worst rail's cluster drop plus the tile's drop on that rail (0.501% VDD, 0.864%
-VSS). Every phase passes the cluster's 2.0% and the flat 3%; the worst is VSS at 35.58 um, 1.908%
-and 2.773%. Each phase run took about 22 minutes on two threads (grid 4 to 5 minutes, power 6,
+The sum is the larger of the two rails' sums of the cluster's drop and the tile's drop on that
+rail (0.501% VDD, 0.864% VSS). Every phase passes the cluster's 2.0% and the flat 3%; the worst is VSS at 40.58 um, 1.920%
+and 2.784%. Each phase run took about 22 minutes on two threads (grid 4 to 5 minutes, power 6,
 ir 11).
 
 Drop-in
@@ -65,6 +77,7 @@ Drop-in
    pass  chip boundary: ties on the west and east, media engines on the north and south
    pass  bumps: the width of 200.000 um is 4 pitches, so every column sees the bumps at one phase in x
    note  IR: the worst phase is cluster-y35.58, VSS at 1.908% (2.773% with the tile)
+         (this drop-in ran before the phases 8.08 and 40.58 um were added)
    note  bus: the fabric clock of two abutted clusters may differ by up to 143.7 ps (least setup
          +366.1 ps at SS with 119 rows, least hold +143.7 ps at FF with 19 rows)
    pass  24 full loops with the channel at 19 rows, ... worst 753.5 ps, south0_net1 to north0_net1
