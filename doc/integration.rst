@@ -223,7 +223,7 @@ In run handoff_4 (commits 029d26f and 713e151), with each tile's 27.2 mW and the
 of 0.50% (VDD) and 0.86% (VSS):
 
 ==================================  ===============  ===============  ==============
-bumps moved up, bounding            VDD, cluster     VSS, cluster     larger sum    
+bumps moved up, bounding            VDD, cluster     VSS, cluster     larger sum
 ==================================  ===============  ===============  ==============
 0 (hand-off phase)                  1.44%            1.76%            2.62%
 8.08 um (VDD, tiles)                1.68%            1.65%            2.51%
