@@ -295,10 +295,12 @@ supply              one supply (VDD, VSS) fed from the chip's bumps at a 50 um p
 ==================  ==========================================================================
 
 The height is 2 x 5 + 4 x 94.5 + 3 x 4 = 400 um, and the width is 2 x (5 + 61.992) + 66.016 =
-200 um. Both are whole multiples of the bump pitch, so every copy of the cluster in the chip sees
-the bumps at the same places. The die is not a whole number of rows or sites. The core starts 4
-rows (1.08 um) and 18 sites (0.972 um) in from the south-west corner, so that no rail, strap or
-via of the grid reaches an edge where an abutted copy begins, and holds 1,473 rows of 3,667 sites
+200 um. The width is four bump pitches, so every column of clusters in the chip sees the bumps at
+one phase in x; the phase in y moves from row to row by the height of the chip's channel below
+each row (*Ottawa-DSPC integration notes*, Chip floorplan), and the drop is signed off at the
+phases that bound it. The die is not a whole number of rows or sites. The core starts 4 rows
+(1.08 um) and 18 sites (0.972 um) in from the south-west corner, so that no rail, strap or via of
+the grid reaches an edge where a neighbour or the channel begins, and holds 1,473 rows of 3,667 sites
 (the ring at the north edge keeps 1.2 um). The tiles are placed on the M4 and M5 track grid, which
 sets the channels to 3.996 um and the spine to 65.976 um.
 
@@ -399,10 +401,12 @@ Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
 Each rail is fed from the chip's bumps at a 50 um pitch. A bump's 16 um pad lands on the M9
-straps beneath it, and those crossings are the cluster's feed points. The bump phase is a
-hand-off assumption: VDD bumps stand at 12.5 + 50i um and VSS bumps at 37.5 + 50i um from the
-cluster's south-west corner in both x and y, so no bump row or column falls on an edge and each
-rail has 32 whole pads over the cluster. M5 straps at 1.08 um and M4 to M5 vias to every rail
+and M8 straps beneath it (the part of a pad that lands, at the north and south edges), and those
+crossings are the cluster's feed points. VDD bump columns stand at 12.5 + 50i um and VSS columns
+at 37.5 + 50i um from the cluster's south-west corner; in y the rows move with the chip's channel.
+At the hand-off phase (the same values in y) each rail has 32 whole pads over the cluster, and the
+drop is also signed off at the eight phases in y that a survey of the feed points names as
+bounding it (worst VSS 1.92% at the bumps moved up by 40.58 um, run handoff_4). M5 straps at 1.08 um and M4 to M5 vias to every rail
 cross both 64x64 buffers, whose 2.0 mW each enter at their M4 rails. Tiles connect at their M5
 straps. The 3% static drop is shared 1.0% to the tile and 2.0% to the cluster, because the two
 levels' drops add.
