@@ -81,7 +81,11 @@ of both levels, and the floorplan and scan target check.
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make` | both levels from RTL to their hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin map) in `build/handoff` |
-| `make pin-map`, `make drop-in` | the cluster pin map from the routed DEF, and the check that abutted copies meet and close |
+| `make pin-map`, `make pin-map-check` | the cluster pin map from the routed DEF, and its comparison with the committed `doc/cluster_pin_map.csv` |
+| `make drop-in` | copies of the cluster beside each other with no gap and above each other across the chip's channel at its least and greatest heights: every pin meets a partner, a stated tie or the channel, and links, bus, `full` loops and the drop at every bump phase close |
+| `make feed-points`, `make feed-points-check` | the feed points at the hand-off bump phase and the phases in y that bound the drop, with the survey that names them, and the check that the committed ones are current |
+| `make cluster-ir-phases` | the sign-off command's grid, power and drop checks of the cluster at each bounding bump phase, side by side, with the sum with the tile's drop |
+| `make handoff-cases` | each hand-off check run once on a bad input, where it must fail for the named reason |
 | `make signoff` | every level rebuilt to GDS, then the sign-off command and the project's own checks; with `SIGNOFF_FLAGS=--record` the sign-off command writes its figures to `runs/signoff.csv` |
 | `make model` | the link model check (needs the `rumur` package, outside CI) |
 | `make four-state`, `make scan-shift` | the four-state reset run and the scan shift through every chain |
