@@ -28,3 +28,5 @@ cluster_signoff_3,dbffa5f,sign-off,74.1,0,8.7,0,71,7062,52250
 cluster_signoff_4,264b3b7,sign-off,36.6,0,8.3,0,0,7430,59066
 tile_signoff_10,85bf76c,sign-off,28.4,0,7.9,0,0,3823,15624
 cluster_signoff_5,85bf76c,sign-off,74.9,0,9.4,0,0,7084,52128
+tile_signoff_11,713e151,sign-off,28.4,0,7.9,0,0,3823,15624
+cluster_signoff_6,713e151,sign-off,74.9,0,9.4,0,0,7084,52128
