@@ -354,7 +354,7 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        8.08, 10.58, 13.08, 15.58, 33.08, 35.58, 38.08 and 40.58 um. Sign-off's grid, power and ir
        checks run at each (``make cluster-ir-phases``).
      - sign-off's grid, power and ir at the hand-off phase and the six bounding phases (``make
-       cluster-ir-phases``, run handoff_4 at 029d26f and 713e151): every phase passes, the worst
+       cluster-ir-phases``, runs handoff_4 at 029d26f and 713e151, and signoff_2 at 713e151): every phase passes, the worst
        VSS 1.92% at 40.58 um, 2.78% with the tile; the grid is unchanged. Feed point check seen failing on
        a phase list that is not the survey's (``make handoff-cases``)
    * - H2
@@ -366,7 +366,7 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        bound them, which leaves 0.2 ns for both crossings. The flat timing writes each edge
        link's segments, and the drop-in check sums the sending and receiving clusters' segments
        and both crossings of every north-south and east-west link against 2.5 ns.
-     - drop-in check, ``full`` loops (``make drop-in``, run handoff_4): 24 loops pass at 19 and
+     - drop-in check, ``full`` loops (``make drop-in``, runs handoff_4 and signoff_2): 24 loops pass at 19 and
        119 rows, worst 758.0 ps; seen failing on a made-up 2,550 ps loop (``make handoff-cases``)
    * - H3
      - The 186 pins' escape needs only about 5 to 6 um; the row's through wiring sets the
@@ -377,7 +377,7 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        from the escape onto M4 and M6) and the greatest that the cluster's figures cover (119
        rows, 32.13 um, where ``pass_south_out[136]`` reaches 10 fF with its partner's 4.45 fF),
        and the drop-in check runs at both.
-     - drop-in check at 19 and 119 rows (run handoff_4): links and bus close at SS, TT and FF,
+     - drop-in check at 19 and 119 rows (runs handoff_4 and signoff_2): links and bus close at SS, TT and FF,
        heaviest crossing load 9.97 fF at 119 rows; seen failing on an 18-row channel (``make
        handoff-cases``)
    * - H4
@@ -386,7 +386,7 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
      - medium
      - Crossings are wires at each pin's own x, and the channel's wiring uses the track grid of
        the cluster it reaches, as the integration notes state.
-     - drop-in check, crossings (run handoff_4): 856 pairs at the same x and layer, on the
+     - drop-in check, crossings (runs handoff_4 and signoff_2): 856 pairs at the same x and layer, on the
        cluster's tracks; seen failing on a pin moved by 48 nm across the channel and beside
        (``make handoff-cases``)
    * - H5
@@ -398,6 +398,6 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
      - The integration notes state the boundary ties (receive inputs low, ``tx_full`` high, the
        direction never selected) and the ``clk_fabric`` skew that the bus's measured margins
        allow between two clusters.
-     - drop-in check, boundary and bus (run handoff_4): on each of the west and east edges 272
+     - drop-in check, boundary and bus (runs handoff_4 and signoff_2): on each of the west and east edges 272
        inputs tied low and 8 tied high, 280 outputs open; the bus's least margin, +143.7 ps of
        hold at FF, gives 143 ps of ``clk_fabric`` skew

@@ -65,7 +65,7 @@ Timing across the channel
 
 ``make drop-in`` times two copies beside each other and two above each other with the channel's
 wire on every crossing, as a distributed RC of the pin's layer at the kit's figures, at SS, TT
-and FF and at the least and greatest heights. In run handoff_4 (commit 029d26f, on this build of the cluster's views):
+and FF and at the least and greatest heights. In run handoff_4 (commit 029d26f), and with the same figures in run signoff_2 (713e151):
 
 =================  ======================  ===================  =================
 placing            group                   setup, worst (SS)    hold, worst (FF)
@@ -94,8 +94,8 @@ tile's register to the sender's first synchronizer stage) must stay within 2.5 n
 own segments take at most 1.15 ns, which leaves 0.2 ns for the two crossings. The check sums, for
 every east-west and north-south link, the sending cluster's segments and the receiving cluster's
 segments as the flat timing measures them at the edge ports with the outputs loaded at 10 fF,
-and both crossings as the wire's delay into the partner pin. In run handoff_4
-every one of the 24 loops (16 east-west, 8 north-south) closes with more than 1.7 ns to spare.
+and both crossings as the wire's delay into the partner pin. In runs handoff_4
+and signoff_2 every one of the 24 loops (16 east-west, 8 north-south) closes with more than 1.7 ns to spare.
 The worst is ``south0_net1`` into ``north0_net1`` across the channel: 327.6 ps in the sending
 cluster, 425.6 ps in the receiving one, and 0.3 ps of crossings at 19 rows or 4.8 ps at 119 rows,
 753.5 and 758.0 ps in all. Each cluster's part stays under 430 ps against its 1.15 ns.
@@ -219,7 +219,7 @@ the hand-off phase (VDD rows at 12.5 + 50j um, VSS rows at 37.5 + 50j um). ``mak
 cluster-ir-phases`` runs the sign-off command's grid, power and drop checks at each, with the sum
 with the tile's drop.
 
-In run handoff_4 (commits 029d26f and 713e151), with each tile's 27.2 mW and the tile's own drop
+In runs handoff_4 (commits 029d26f and 713e151) and signoff_2 (713e151), with each tile's 27.2 mW and the tile's own drop
 of 0.50% (VDD) and 0.86% (VSS):
 
 ==================================  ===============  ===============  ==============
