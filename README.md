@@ -19,44 +19,48 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 Figures come from the sign-off command or the project's own checks, on the runs named in
 [runs/runs.csv](runs/runs.csv), and slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless
 stated. The memory macros have typical views only, so figures that rest on them are estimates.
-Every figure below is from run signoff_1, one `make signoff` on a clean checkout of commit 85bf76c
-(tile_signoff_10 and cluster_signoff_5, then the project's checks); its record is
-[runs/signoff_1.rst](runs/signoff_1.rst).
+Every figure below is from run signoff_2, one `make signoff` on a clean checkout of commit 713e151
+(tile_signoff_11 and cluster_signoff_6, then the project's checks); its record is
+[runs/signoff_2.rst](runs/signoff_2.rst). The design is that of release 1.0 (85bf76c), and the
+sign-off figures equal those of run signoff_1.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_10, cluster_signoff_5; 85bf76c |
-| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_5, 85bf76c |
-| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_5, 85bf76c; survivors_2, 0d5d5ea |
-| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_5, 85bf76c |
-| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +28.4 ps, hold +7.9 ps, both modes, SS, TT, FF | tile_signoff_10, 85bf76c |
-| cluster clock, top | as above, fabric clock 1.0 GHz | setup +74.9 ps, hold +9.4 ps, both modes, SS, TT, FF; clock slew 58.1 ps at TT; `clk_fabric` port skew 26.5 ps | cluster_signoff_5, 85bf76c |
-| flat timing, 8 placements | every mode and corner, ports within budget | every session passes; setup +62.7 ps, hold +7.9 ps; every tile port within budget (worst link input 546.5 ps against 550 ps) | flat-timing in signoff_1, 85bf76c |
-| `full` paths | at most 2.5 ns flat | 588.2 ps worst (tile to tile, column) | flat-timing in signoff_1, 85bf76c |
-| abutted copies | links and bus meet and close between two clusters | 560 east-west and 856 north-south link and bus pin pairs meet and close at SS, TT and FF; 186 stream, clock and test pins on the south edge face no partner | drop-in in signoff_1, 85bf76c |
-| cells | about 209,000 | 177,120 (8 x 15,624 + 52,128) | targets in signoff_1, 85bf76c |
-| SRAM macros | 42 | 42 | targets in signoff_1 |
-| tile size | 24,000 cells planned | 11,283 synthesized, 15,624 placed | tile_signoff_10 |
-| spine size | 17,000 cells planned | 28,302 synthesized, 52,128 placed (11,228 hold buffers, 11,871 repeaters) | cluster_signoff_5 |
-| SLVT share | at most 28% | 8.7% | targets in signoff_1 |
-| tile utilization | 53% at the start | 52.2% | targets in signoff_1 |
-| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets in signoff_1; tile_signoff_10 |
-| channels | at most 10 um | 3.996 um | targets in signoff_1 |
-| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets in signoff_1 |
-| IR drop | 3% flat, 1.0% tile, 2.0% cluster | tile 0.50% (VDD), 0.86% (VSS); cluster 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW; sum 1.94%, 2.62% | tile_signoff_10; cluster_signoff_5; ir-sum in signoff_1 |
-| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_10; cluster_signoff_5 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_10, cluster_signoff_5; 85bf76c |
+| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists from four starts | tile_signoff_11, cluster_signoff_6; 713e151 |
+| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_6, 713e151 |
+| mutants | 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_6, 713e151; survivors_2, 0d5d5ea |
+| coverage | 90% of lines and branches | 99.5% of lines and 99.2% of branches (cluster bench) | cluster_signoff_6, 713e151 |
+| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +28.4 ps, hold +7.9 ps, both modes, SS, TT, FF | tile_signoff_11, 713e151 |
+| cluster clock, top | as above, fabric clock 1.0 GHz | setup +74.9 ps, hold +9.4 ps, both modes, SS, TT, FF; clock slew 58.1 ps at TT; `clk_fabric` port skew 26.5 ps | cluster_signoff_6, 713e151 |
+| flat timing, 8 placements | every mode and corner, ports within budget | every session passes; setup +62.7 ps, hold +7.9 ps; every tile port within budget (worst link input 546.5 ps against 550 ps) | flat-timing in signoff_2, 713e151 |
+| `full` paths | at most 2.5 ns flat | 588.2 ps worst (tile to tile, column) | flat-timing in signoff_2, 713e151 |
+| chip floorplan (drop-in) | links, bus and `full` loops close between clusters abutted east to west and across the chip's channel below each row | 560 east-west pairs abut; 856 north-south pairs cross the channel straight at 19 rows (least, 5.13 um) and 119 rows (greatest, 32.13 um), and 186 pins face it; links and bus close at SS, TT and FF; 24 `full` loops, worst 758.0 ps against 2.5 ns; `clk_fabric` skew between clusters up to 143 ps | drop-in in signoff_2, 713e151 |
+| cells | about 209,000 | 177,120 (8 x 15,624 + 52,128) | targets in signoff_2, 713e151 |
+| SRAM macros | 42 | 42 | targets in signoff_2 |
+| tile size | 24,000 cells planned | 11,283 synthesized, 15,624 placed | tile_signoff_11 |
+| spine size | 17,000 cells planned | 28,302 synthesized, 52,128 placed (11,228 hold buffers, 11,871 repeaters) | cluster_signoff_6; cells-by-class on its layout |
+| SLVT share | at most 28% | 8.7% | targets in signoff_2 |
+| tile utilization | 53% at the start | 52.2% | targets in signoff_2 |
+| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets in signoff_2; tile_signoff_11 |
+| channels | at most 10 um | 3.996 um | targets in signoff_2 |
+| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets in signoff_2 |
+| IR drop | 3% flat, 1.0% tile, 2.0% cluster, at every bump phase | tile 0.50% (VDD), 0.86% (VSS); cluster at the hand-off phase 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW, sum 1.94%, 2.62%; at the worst of eight bounding phases in y (bumps 40.58 um up) VSS 1.92%, sum 2.78% | tile_signoff_11; cluster_signoff_6; ir-sum and cluster-ir-phases in signoff_2 |
+| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_11; cluster_signoff_6 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_11, cluster_signoff_6; 713e151 |
 
-Both levels are signed off in one run from a clean checkout: SIGNOFF PASS for the tile in
-tile_signoff_10 and for the cluster in cluster_signoff_5 (run signoff_1, commit 85bf76c). Flat
-timing, the IR sum, the scan shift and the four-state runs pass. The two target checks failed in
-that run because make had not yet built the netlists they read; they passed when run again on its
-build, and make now waits for those netlists (5c86e32). The drop-in check fails and stands in
-`signoff/pending`: the requirements put the stream ports, clocks, resets and scan on the south
-edge, which faces the north edge of the copy below in a stacked column, so a column of abutted
-clusters leaves the chip no way to reach them. `make signoff` therefore does not pass as a whole.
-Release 1.0 is commit 85bf76c and is not signed off, for that reason alone: `signoff run
---release` passed at both levels on the build of run signoff_1 ([runs/release_1.rst](runs/release_1.rst)).
+Release 1.1 is commit 713e151 and is signed off. One `make signoff` on a clean checkout of it
+(run signoff_2) passed at every level, SIGNOFF PASS for the tile in tile_signoff_11 and for the
+cluster in cluster_signoff_6, and in every project check: the tile's equivalence, both target
+checks, flat timing, the IR sum, the drop at the eight bump phases that the feed point survey
+names, the scan shift, the four-state runs, the pin map and the drop-in check with the chip's
+channel. `signoff run
+--release` then passed at both levels on that build, and `signoff/pending` is empty
+([runs/release_1_1.rst](runs/release_1_1.rst)). The cluster is handed off for a chip in which
+clusters abut east to west and every row has a channel of the chip below it, which carries the
+stream, clock, reset and test wiring to the south edge and which links and bus cross straight
+(*Ottawa-DSPC integration notes*, Chip floorplan). Release 1.0 (85bf76c, the same design) was not
+signed off, because its drop-in check assumed clusters stacked with no channel
+([runs/release_1.rst](runs/release_1.rst)).
 The RTL is frozen at commit 7056033 (the link receiver's write pointer); later RTL changes need a
 reason recorded in `runs/`.
 
