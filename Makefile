@@ -13,8 +13,8 @@ tile_SDC := constraints/tile_func.sdc
 tile_PARAMETERS :=
 tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/macros.tcl flow/tile/scan_swap.tcl
 tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
-tile_cts_SCRIPTS := tools/clock_tree.tcl flow/tile/cts.tcl
-tile_route_SCRIPTS := tools/routed_repair.tcl flow/tile/route.tcl
+tile_cts_SCRIPTS := tools/clock_tree.tcl tools/hold_repair.tcl flow/tile/cts.tcl
+tile_route_SCRIPTS := tools/routed_repair.tcl tools/hold_repair.tcl flow/tile/route.tcl
 tile_views_SCRIPTS := flow/tile/views.tcl
 
 $(eval $(call level_synthesis,tile))

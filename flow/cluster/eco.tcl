@@ -1,5 +1,7 @@
 source flow/cluster/read.tcl
 read_db $::env(BUILD)/route.odb
+source tools/hold_repair.tcl
+source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
@@ -24,7 +26,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 remove_fillers
-repair_timing -hold -hold_margin 10
+set fast_buffers [hold_repair_cells]
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+other_repair_cells $fast_buffers
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

@@ -1,5 +1,7 @@
 source flow/cluster/read.tcl
 read_db $::env(BUILD)/cts.odb
+source tools/hold_repair.tcl
+source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -15,11 +17,15 @@ report_clock_skew > $reports/repair_skew.rpt
 report_worst_slack -max
 report_worst_slack -min
 
+source flow/cluster/receive_delay.tcl
+
 # repair at the slow and fast corners
 # A hold margin of 10 ps is kept for the step from estimated to extracted wires.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+set fast_buffers [hold_repair_cells]
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+other_repair_cells $fast_buffers
 join_regions
 detailed_placement
 global_connect

@@ -1,5 +1,7 @@
 source flow/cluster/read.tcl
 read_db $::env(BUILD)/shift.odb
+source tools/hold_repair.tcl
+source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -22,7 +24,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+set fast_buffers [hold_repair_cells]
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+other_repair_cells $fast_buffers
 join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -1,5 +1,7 @@
 source flow/cluster/read.tcl
 read_db $::env(BUILD)/repair.odb
+source tools/hold_repair.tcl
+source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
@@ -81,7 +83,9 @@ puts "test clock delay: $stages buffers"
 set_input_delay {*}$cluster -min -40 [get_ports pass_north_in*]
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin 10
+set fast_buffers [hold_repair_cells]
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+other_repair_cells $fast_buffers
 join_regions
 detailed_placement
 global_connect

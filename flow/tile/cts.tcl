@@ -1,6 +1,8 @@
 source flow/common/kit.tcl
 source flow/common/libraries.tcl
 read_db $::env(BUILD)/place.odb
+source tools/hold_repair.tcl
+source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
 read_sdc $::env(LEVEL_SDC)
 set_routing_layers -signal M2-M5 -clock M2-M5
@@ -135,7 +137,9 @@ repair_design
 repair_timing -setup
 set port_nets [get_nets -of_objects [all_outputs]]
 set_dont_touch $port_nets
-repair_timing -hold -hold_margin 6
+set fast_buffers [hold_repair_cells]
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
+other_repair_cells $fast_buffers
 unset_dont_touch $port_nets
 detailed_placement
 global_connect

@@ -1,6 +1,8 @@
 source flow/common/kit.tcl
 source flow/common/libraries.tcl
 read_db $::env(BUILD)/cts.odb
+source tools/hold_repair.tcl
+source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -34,7 +36,9 @@ repair_timing -setup
 # the pin.
 set port_nets [get_nets -of_objects [all_outputs]]
 set_dont_touch $port_nets
-repair_timing -hold -hold_margin 6
+set fast_buffers [hold_repair_cells]
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
+other_repair_cells $fast_buffers
 unset_dont_touch $port_nets
 repair_design -slew_margin 35 -cap_margin 20
 detailed_placement
