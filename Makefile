@@ -111,7 +111,7 @@ tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
 
 # every level to GDS and through sign-off, with the project's own checks
 # Each step runs even when an earlier one fails, and any failure fails the target.
-SIGNOFF_TARGETS := tile-signoff tile-targets tile-prove cluster-signoff cluster-targets feed-points-check \
+SIGNOFF_TARGETS := tile-signoff tile-targets tile-prove cluster-signoff cluster-targets cells-goals feed-points-check \
   cluster-ir-phases flat-timing targets ir-sum four-state scan-shift-routed four-state-routed pin-map-check drop-in
 
 .PHONY: signoff tile-signoff cluster-signoff

@@ -23,7 +23,7 @@ NAMED = [
     ("clock tree", re.compile(r"^test_delay_\d+$")),
     ("clock tree", re.compile(r"^fabric_delay_\d+$")),
     ("clock tree", re.compile(r"^tile_clock_delay_\d+$")),
-    ("hold buffers", re.compile(r"^hold\d+$")),
+    ("hold buffers", re.compile(r"^(hold|receive_delay_)\d+$")),
     ("repeaters", re.compile(r"^(rebuffer|load_slew|max_length|input|output)\d+$")),
     ("rebuilt logic", re.compile(r"^remap\d+$")),
 ]
@@ -414,7 +414,16 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block beside the kit's (the tile's abstract)")
     parser.add_argument("--rows", type=int, default=10, help="rows of each cause table")
+    parser.add_argument("--at-most", action="append", default=[], metavar="CLASS=CELLS",
+                        help="goal: the class has at most this many cells; the script fails when one is missed")
     args = parser.parse_args()
+
+    goals = []
+    for goal in args.at_most:
+        kind, _, number = goal.partition("=")
+        if kind not in CLASSES or not number.isdigit():
+            fail(f"goal {goal!r} is not CLASS=CELLS with a class of {', '.join(CLASSES)}")
+        goals.append((kind, int(number)))
 
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set")
@@ -452,6 +461,18 @@ def main():
     rows.append(["blocks (apart)", f"{len(blocks):,}", "", ""])
     print(table(rows, ["class", "cells", "area um2", "share"]))
     print()
+
+    # goals
+    missed = []
+    if goals:
+        rows = []
+        for kind, limit in goals:
+            count = sum(1 for found in classes.values() if found == kind)
+            rows.append([kind, f"{count:,}", f"{limit:,}", "met" if count <= limit else "missed"])
+            if count > limit:
+                missed.append(f"{kind} {count:,} over {limit:,}")
+        print(table(rows, ["goal", "cells", "at most", ""]))
+        print()
 
     # added cells by the name that their step gives them
     stems = defaultdict(list)
@@ -535,6 +556,9 @@ def main():
     if into:
         print(table([into[cell] for cell in sorted(into)], ["most into each block", "hold", "buffers", "start", "clock"]))
         print()
+
+    if missed:
+        fail(f"{args.level}: goals missed: {'; '.join(missed)}")
 
 
 if __name__ == "__main__":

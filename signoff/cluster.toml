@@ -108,3 +108,24 @@ reason = "scan inputs stay still in func and are used only in shift"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a spine scan chain passes from one clock tree to another"
+
+# goals of release 1.2: half the hold buffers, and the router's repair of edges into and over the tiles
+# applied whole, at the same targets, with fewer cells and less cell area than release 1.1 (run
+# signoff_2: 52,128 placed cells of which 11,228 hold buffers and 11,871 repeaters, 7,084.2 um2 of
+# cells, 251.0 mW, clock slew 58.1 ps at TT). The repair buffered about 8,000 nets in run
+# cluster_signoff_4. The hold buffers and repeaters are counted by make cells-goals.
+[[goal]]
+figure = "placed_cells"
+max = 52000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7000
+
+[[goal]]
+figure = "power_mw"
+max = 251.0
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 50

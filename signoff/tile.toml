@@ -98,3 +98,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# goals of release 1.2: half the hold buffers at the same targets (release 1.1, run signoff_2: 15,624
+# placed cells of which 2,696 hold buffers, 2,214.6 um2 of cells, 27.2 mW, clock slew 29.6 ps at TT).
+# The hold buffers and repeaters are counted by make cells-goals.
+[[goal]]
+figure = "placed_cells"
+max = 14300
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2100
+
+[[goal]]
+figure = "power_mw"
+max = 27.1
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 50
