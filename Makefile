@@ -139,7 +139,8 @@ tile-targets: build/tile/place.odb
 
 # continuous integration
 # The function checks run beside the flow, each group on four cores, and write to folders of
-# their own so that a whole sign-off's reports are kept.
+# their own so that a whole sign-off's reports are kept. Once the tile is placed, the cluster's
+# early constraint audit, the longest step, runs beside the tile's checks.
 .PHONY: ci tile-function cluster-function
 tile-function:
 	signoff run signoff/tile.toml --only lock,design,bench -j 4 --out build/signoff/ci_tile
@@ -148,13 +149,18 @@ cluster-function:
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_cluster
 
 CI_FUNCTION_TARGETS := tile-function cluster-function
-CI_FLOW_TARGETS := tile-place tile-early tile-targets tile-prove cluster-early
+CI_TILE_TARGETS := tile-early tile-targets tile-prove
+CI_CLUSTER_TARGETS := cluster-early
 
 ci:
 	@mkdir -p build
 	@{ status=0; for target in $(CI_FUNCTION_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  exit $$status; } > build/ci_function.log 2>&1 & function=$$!; \
-	status=0; for target in $(CI_FLOW_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	status=0; $(MAKE) --no-print-directory tile-place || status=1; \
+	{ cluster_status=0; for target in $(CI_CLUSTER_TARGETS); do $(MAKE) --no-print-directory $$target || cluster_status=1; done; \
+	  exit $$cluster_status; } > build/ci_cluster.log 2>&1 & cluster=$$!; \
+	for target in $(CI_TILE_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	wait $$cluster || status=1; cat build/ci_cluster.log; \
 	wait $$function || status=1; cat build/ci_function.log; exit $$status
 
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))

@@ -90,8 +90,9 @@ cluster-eco: build/cluster/eco.odb
 cluster-final: build/cluster/final.odb build/cluster/final.def build/cluster/final.v build/cluster/final.spef build/cluster/final.gds
 cluster-picture: build/cluster/placed.png build/cluster/placed_small.png doc/images/cluster_routed.png
 
+# the audits of both modes side by side
 cluster-early: build/cluster/place.odb
-	signoff run signoff/cluster.toml --early build/cluster/place.def
+	signoff run signoff/cluster.toml --early build/cluster/place.def -j 2
 
 cluster-targets: build/cluster/place.odb $(TILE_NETLIST)
 	python3 scripts/check_floorplan.py --level cluster --def build/cluster/place.def \

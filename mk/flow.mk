@@ -7,12 +7,13 @@ COMMON_SCRIPTS := $(sort $(wildcard flow/common/*.tcl))
 
 # $(call content_stamp,STAMP,FILES,SETTINGS)
 # The stamp is rewritten only when the content of its files or the settings change, so a stage
-# behind it reruns on a real change and never on a newer date alone.
+# behind it reruns on a real change and never on a newer date alone. Each make writes its own
+# temporary file, so two makes side by side can check one stamp.
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 # $(call level_synthesis,LEVEL)
