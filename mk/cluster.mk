@@ -41,7 +41,14 @@ $(eval $(call layout_stage,cluster,cts,build/cluster/place.odb $(TILE_LEF) $(TIL
 $(eval $(call layout_stage,cluster,repair,build/cluster/cts.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,shift,build/cluster/repair.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,route,build/cluster/shift.odb $(TILE_LEF) $(TILE_LIBS)))
-$(eval $(call layout_stage,cluster,eco,build/cluster/route.odb $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,eco,build/cluster/route.odb build/cluster/route_parasitics/SS.spef $(TILE_LEF) $(TILE_LIBS)))
+
+# the sign-off's own extraction of the routed layout, on which the hold ECO times
+build/cluster/route_parasitics/SS.spef: build/cluster/route.odb signoff/cluster.toml
+	signoff run signoff/cluster.toml --only corners,parasitics -D layout=route -j 4 \
+	  --out build/cluster/route_signoff > build/cluster/route_parasitics.log 2>&1 || { cat build/cluster/route_parasitics.log; exit 1; }
+	mkdir -p $(@D)
+	cp build/cluster/route_signoff/parasitics/SS.spef build/cluster/route_signoff/parasitics/FF.spef $(@D)/
 
 # timing repair from the clock tree on sees the slow and the fast corner
 build/cluster/cts.odb build/cluster/repair.odb build/cluster/shift.odb build/cluster/route.odb build/cluster/eco.odb: export CORNERS := SS FF

@@ -10,9 +10,13 @@ patience = 2
 [vars]
 phase = ""
 
+# the layout that is read: the final one, or the routed one before the hold ECO, whose parasitics
+# the ECO times on (-D layout=route)
+layout = "final"
+
 [files]
 synth = "build/cluster/synth.v"
-def = "build/cluster/final.def"
+def = "build/cluster/$layout.def"
 gds = "build/cluster/final.gds"
 
 # each tile's supply current, from the tile's own run on the sustained workload (27.2 mW in run

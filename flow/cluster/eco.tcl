@@ -16,9 +16,12 @@ set block [ord::get_db_block]
 # The func repairs and routing after the shift stage take back part of its hold repair, so the
 # last misses in shift are mended here on the routed database. The margin is that of the earlier
 # repairs, since with 5 ps a tile's rx_full into the gateway's full synchronizer passed here and
-# missed shift hold by 0.3 ps at sign-off's FF corner.
+# missed shift hold by 0.3 ps at sign-off's FF corner. The ECO times on the sign-off's own
+# extraction, since at FF it puts the spine's long clock paths up to 26 ps later than the flow's:
+# with only the ends under the margin padded, that path passed here with 14.9 ps on the flow's
+# parasitics and missed by 1.5 ps at sign-off.
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/route.spef
+  read_spef -corner $corner $::env(BUILD)/route_parasitics/$corner.spef
 }
 report_worst_slack -min
 set before {}
