@@ -27,10 +27,41 @@ foreach port [all_outputs] {
 # (about 150 um, 341 ps of slew at the cluster's load). Each of these buffers stands right above the
 # memories at its pin's x, so that it drives one M5 wire down to the pin. The input buffers follow
 # the same rule: placed by the logic, a south data input took about 100 um of wire to its buffer and
-# reached it 83 ps after the link clock reached its own (flat timing on cluster_signoff_4).
+# reached it 83 ps after the link clock reached its own (flat timing on cluster_signoff_4). Each
+# buffer is set on a free legal site and stays there, since legalization took the input buffers to
+# the bottom rows beside the memories, near their pins by distance but reached only through the
+# strip under the memories, where one input's wire went 128 um round them and its pin reached
+# 29.7 fF.
 set block [ord::get_db_block]
 set die_bottom [[$block getDieArea] yMin]
-set moved 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# the lowest free legal place at or above height y for a cell at x, with its row's orientation
+proc free_place {x y width} {
+  global block site_width taken
+  set best ""
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] < $y || $x < [$bounds xMin] || $x + $width > [$bounds xMax]} {
+      continue
+    }
+    set left [expr {[$bounds xMin] + round(double($x - [$bounds xMin]) / $site_width) * $site_width}]
+    set clear 1
+    foreach {row_y from to} $taken {
+      if {$row_y == [$bounds yMin] && $left < $to && $from < $left + $width} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || [$bounds yMin] < [lindex $best 1])} {
+      set best [list $left [$bounds yMin] [$row getOrient]]
+    }
+  }
+  return $best
+}
+
+set taken {}
+set south_buffers {}
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[$bterm getSigType] ne "SIGNAL" || [$box yMin] != $die_bottom} {
@@ -47,15 +78,25 @@ foreach bterm [$block getBTerms] {
   if {$top eq ""} {
     continue
   }
+
+  # inputs two rows above the outputs' row
+  if {[$bterm getIoType] eq "INPUT"} {
+    set top [expr {$top + 2 * $row_height}]
+  }
   foreach pin [[$bterm getNet] getITerms] {
     set buffer [$pin getInst]
     if {[$bterm getIoType] eq "INPUT" ? [$pin isInputSignal] && [string match BUF* [[$buffer getMaster] getName]] : [$pin isOutputSignal]} {
-      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $top
-      $buffer setPlacementStatus PLACED
-      incr moved
+      set width [[$buffer getMaster] getWidth]
+      lassign [free_place [expr {$x - $width / 2}] $top $width] left bottom orient
+      $buffer setOrient $orient
+      $buffer setLocation $left $bottom
+      $buffer setPlacementStatus FIRM
+      lappend taken $bottom $left [expr {$left + $width}]
+      lappend south_buffers $buffer
     }
   }
 }
+set moved [llength $south_buffers]
 puts "south port buffers above the memories: $moved"
 
 # electrical repair, then timing at the slow corner with ideal clocks
