@@ -15,6 +15,7 @@ tile_floorplan_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/m
 tile_place_SCRIPTS := flow/tile/place.tcl flow/tile/scan_stitch.tcl
 tile_cts_SCRIPTS := tools/clock_tree.tcl tools/hold_repair.tcl flow/tile/cts.tcl
 tile_route_SCRIPTS := tools/routed_repair.tcl tools/hold_repair.tcl flow/tile/route.tcl
+tile_eco_SCRIPTS := tools/hold_repair.tcl flow/tile/eco.tcl constraints/tile_shift.sdc
 tile_views_SCRIPTS := flow/tile/views.tcl
 
 $(eval $(call level_synthesis,tile))
@@ -23,12 +24,21 @@ $(eval $(call layout_stage,tile,grid,build/tile/floorplan.odb))
 $(eval $(call layout_stage,tile,place,build/tile/grid.odb))
 $(eval $(call layout_stage,tile,cts,build/tile/place.odb))
 $(eval $(call layout_stage,tile,route,build/tile/cts.odb))
+$(eval $(call layout_stage,tile,eco,build/tile/route.odb build/tile/route_parasitics/SS.spef))
 
 # timing repair from the clock tree on sees the slow and the fast corner
-build/tile/cts.odb build/tile/route.odb: export CORNERS := SS FF
+build/tile/cts.odb build/tile/route.odb build/tile/eco.odb: export CORNERS := SS FF
+build/tile/eco.odb: export SHIFT_SDC := constraints/tile_shift.sdc
 
-# final layout, netlist and parasitics
-tile_FINAL := route
+# the sign-off's own extraction of the routed tile, on which the hold ECO times
+build/tile/route_parasitics/SS.spef: build/tile/route.odb signoff/tile.toml
+	signoff run signoff/tile.toml --only corners,parasitics -D layout=route -j 4 \
+	  --out build/tile/route_signoff > build/tile/route_parasitics.log 2>&1 || { cat build/tile/route_parasitics.log; exit 1; }
+	mkdir -p $(@D)
+	cp build/tile/route_signoff/parasitics/SS.spef build/tile/route_signoff/parasitics/FF.spef $(@D)/
+
+# final layout, netlist and parasitics, after the hold ECO on the routed database
+tile_FINAL := eco
 build/tile/final.def: build/tile/$(tile_FINAL).odb
 	cp build/tile/$(tile_FINAL).def $@
 
@@ -56,7 +66,7 @@ build/tile/views.odb: build/tile/stamps/views
 	  $(call layout,build/tile/views_$$corner.log,flow/tile/views.tcl) || exit 1; \
 	done
 
-$(eval $(call content_stamp,build/tile/stamps/views,build/tile/route.odb $(tile_SDC) $(COMMON_SCRIPTS) $(tile_views_SCRIPTS),))
+$(eval $(call content_stamp,build/tile/stamps/views,build/tile/$(tile_FINAL).odb $(tile_SDC) $(COMMON_SCRIPTS) $(tile_views_SCRIPTS),))
 
 build/tile/placed.png: build/tile/place.odb flow/common/picture.tcl
 	LAYOUT_DEF=build/tile/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -86,7 +96,7 @@ $(filter %.lef %.lib,$(tile_HANDOFF)): build/tile/views.odb
 	@mkdir -p $(@D)
 	cp build/tile/views/$(@F) $@
 
-.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-cts tile-route tile-final tile-views tile-handoff tile-picture tile-early tile-targets tile-prove
+.PHONY: all tile-synth tile-floorplan tile-grid tile-place tile-cts tile-route tile-eco tile-final tile-views tile-handoff tile-picture tile-early tile-targets tile-prove
 all: handoff
 tile-synth: build/tile/synth.v
 tile-floorplan: build/tile/floorplan.odb
@@ -94,6 +104,7 @@ tile-grid: build/tile/grid.odb
 tile-place: build/tile/place.odb
 tile-cts: build/tile/cts.odb
 tile-route: build/tile/route.odb
+tile-eco: build/tile/eco.odb
 tile-views: build/tile/views.odb
 tile-final: build/tile/final.def build/tile/final.v build/tile/final.gds
 tile-handoff: $(tile_HANDOFF)

@@ -1,9 +1,14 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# the layout that is read: the final one, or the routed one before the hold ECO, whose parasitics
+# the ECO times on (-D layout=route)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tile/synth.v"
-def = "build/tile/final.def"
+def = "build/tile/$layout.def"
 gds = "build/tile/final.gds"
 
 [[mode]]

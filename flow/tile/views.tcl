@@ -1,6 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/libraries.tcl
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/eco.odb
 source flow/common/rc.tcl
 set corner [lindex $corners 0]
 set views $::env(BUILD)/views
@@ -21,7 +21,7 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $views/views_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD)/route.spef
+read_spef $::env(BUILD)/eco.spef
 
 # the registers' mean clock arrival, at which the cluster aims each tile's clock pin
 set file [open $views/dspc_tile_clock_$corner.tcl w]
