@@ -99,7 +99,7 @@ cluster-picture: build/cluster/placed.png build/cluster/placed_small.png doc/ima
 
 # the audits of both modes side by side
 cluster-early: build/cluster/place.odb
-	signoff run signoff/cluster.toml --early build/cluster/place.def -j 2
+	signoff run signoff/cluster.toml --early build/cluster/place.def -j 4
 
 cluster-targets: build/cluster/place.odb $(TILE_NETLIST)
 	python3 scripts/check_floorplan.py --level cluster --def build/cluster/place.def \
