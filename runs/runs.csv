@@ -30,3 +30,9 @@ tile_signoff_10,85bf76c,sign-off,28.4,0,7.9,0,0,3823,15624
 cluster_signoff_5,85bf76c,sign-off,74.9,0,9.4,0,0,7084,52128
 tile_signoff_11,713e151,sign-off,28.4,0,7.9,0,0,3823,15624
 cluster_signoff_6,713e151,sign-off,74.9,0,9.4,0,0,7084,52128
+tile_signoff_12,bdea0f8,sign-off,24.1,0,5.3,0,0,3702,14249
+cluster_check_1,bdea0f8,timing check,,,-1.5,,,6841,50958
+tile_signoff_13,3428c37,timing items of sign-off,,,-5.5,,,,
+tile_signoff_14,80ed517,sign-off,46.0,0,6.0,0,0,3708,14294
+cluster_check_3,67a54be,timing check,113.1,0,9.9,,,6844,51018
+cluster_check_4,80ed517,timing check,-88.1,-1604,-7.0,,,6984,52278

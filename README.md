@@ -54,7 +54,7 @@ cluster in cluster_signoff_6, and in every project check: the tile's equivalence
 checks, flat timing, the IR sum, the drop at the eight bump phases that the feed point survey
 names, the scan shift, the four-state runs, the pin map and the drop-in check with the chip's
 channel. `signoff run
---release` then passed at both levels on that build, and `signoff/pending` is empty
+--release` then passed at both levels on that build, with `signoff/pending` empty
 ([runs/release_1_1.rst](runs/release_1_1.rst)). The cluster is handed off for a chip in which
 clusters abut east to west and every row has a channel of the chip below it, which carries the
 stream, clock, reset and test wiring to the south edge and which links and bus cross straight
@@ -64,13 +64,28 @@ signed off, because its drop-in check assumed clusters stacked with no channel
 The RTL is frozen at commit 7056033 (the link receiver's write pointer); later RTL changes need a
 reason recorded in `runs/`.
 
+Work on release 1.2 (the same RTL, outline, pins and targets, with fewer cells that do no logic) is
+under way on the main branch, which is not signed off. Its goals stand in the sign-off
+configurations and in `make cells-goals`, and its causes, fixes and figures are in
+[runs/cells_by_class_2.rst](runs/cells_by_class_2.rst): hold repair pads only the ends under its
+margin, with RVT delay cells, the gateway's receive FIFO words are delayed once ahead of their
+fanout, both levels' hold ECOs time on the sign-off's own parasitics, and the tile's south port
+buffers are held above its memories. On the layouts of commit 80ed517 the tile has 1,266 hold
+buffers (2,696 in release 1.1) and the spine 4,511 (11,228). The tile passes every sign-off check
+but the comparison with release 1.1's recorded figures (tile_signoff_14: setup +46.0 ps, hold
++6.0 ps, 27.08 mW), and every tile port is within its budget in flat timing (worst link input
+517.6 ps against 550). The cluster's timing does not close there (cluster_check_4: setup -88.1 ps
+into the inbound stream buffer, hold -7.0 ps between two tile sides), and these misses stand in
+`signoff/pending`.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
 which also says which tool runs each step. OpenROAD, KLayout, Verilator, Yosys and the ASAP7 kit in
 `$FLOW_HOME/platforms/asap7` are used as installed. `build/` holds every result and may be a link
-to a cache folder.
+to a cache folder. The hold ECO of each level times on the sign-off command's own extraction, so
+`make` runs `signoff run --only corners,parasitics` on each routed layout before its ECO.
 
 The test command, which continuous integration runs, is:
 
@@ -95,6 +110,7 @@ of both levels, and the floorplan and scan target check.
 | `make four-state`, `make scan-shift` | the four-state reset run and the scan shift through every chain |
 | `make flat-timing`, `make targets` | flat timing across both levels, and the targets the sign-off command does not measure |
 | `make cells-by-class` | the placed cells of both levels by the flow step that added them |
+| `make cells-goals` | the hold buffers and repeaters of both levels against the goals of release 1.2, failing on a miss |
 
 ## Repository
 
