@@ -236,6 +236,14 @@ between tile sides, and its shift ECO found -94 ps against -98 ps without it, so
 cause of these misses. It was taken out again because there was no time to sign it off, and its
 own figures were not checked here.
 
+A trial on the layouts of 80ed517 took the link, stream and bus inputs and the resets out of shift
+hold, as the link inputs already are, and it did not cure the shift misses: the shift stage still
+inserted 2,480 hold buffers, and on the sign-off's parasitics the worst shift hold ends were a scan
+input into a receive FIFO flop (-61.1 ps) and receive FIFO flops into their read registers' data
+pins (-48.1 ps), where in shift the read registers take the spine's tree well after the storage
+takes the write clock's test path. The change was not kept (its input delays also broke the new
+bounds).
+
 Not done or not checked
 -----------------------
 
