@@ -253,3 +253,9 @@ clock slew and goals were not measured on these layouts, since no whole sign-off
 was run. The scan inputs' hold in func and the D pins' hold in shift are padded as before. The
 spine's timing-driven ``rebuffer#`` repeaters were not examined, and the tile's repeater goal is
 missed.
+
+Continuous integration now starts the cluster's early constraint audit as soon as the tile is
+placed, beside the tile's own checks, with both modes' audits side by side. On a clean clone of
+80ed517 with an empty home folder it passed in 36.5 minutes, against the aim of 20: the audit of
+the functional mode at SS runs on one thread for about 30 minutes, and running beside the other
+steps does not shorten it.
