@@ -112,6 +112,44 @@ if {[llength $gateway_clocks]} {
   set_false_path -hold -through $gateway_words -to [get_clocks clk_cluster]
 }
 
+# links between tiles
+# A tile's north receive clock inside the cluster is clk_cluster forwarded by the tile above, and the
+# tile's views time the data of its other sides against it. A tile forwards its south clock about
+# 40 ps after its north data, so the tile below's words missed hold by 9 to 10 ps against that clock
+# at FF (flow extraction of the layout after 2de25b7) with the tiles' clocks within 7 ps of one
+# another, between abutted pins where no buffer fits. The switch takes data and clock from one side
+# with one select register, so those words are never captured by the north side's clock (bench run
+# +test=switch_quiet). The north receive clock of each tile whose north side faces another tile is a
+# clock of its own, and between the other sides' words of its network and that clock setup is bounded
+# at two periods and hold is not checked, as for the gateway's clock above.
+set north_clocks {}
+set south_words {}
+foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
+  if {[string is true -strict [get_property $tile is_hierarchical]]} {
+    continue
+  }
+  set tile_name [get_name $tile]
+  foreach network {1 2} {
+    set pin [get_pins $tile_name/north_net${network}_rx_clk]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $drivers] || [get_property [get_cells -of_objects $drivers] ref_name] ne "dspc_tile"} {
+      continue
+    }
+    set name ${tile_name}_north_net${network}_rx_clk
+    create_generated_clock -name $name -source [get_ports clk_cluster] -master_clock clk_cluster -divide_by 1 $pin
+    set_clock_uncertainty -setup 40 [get_clocks $name]
+    set_clock_uncertainty -hold 8 [get_clocks $name]
+    # the other sides' words of the same network, against this clock
+    set words [get_pins "$tile_name/south_net${network}_rx_data* $tile_name/south_net${network}_rx_valid \
+      $tile_name/spine_net${network}_rx_data* $tile_name/spine_net${network}_rx_valid \
+      $tile_name/outer_net${network}_rx_data* $tile_name/outer_net${network}_rx_valid"]
+    # other sides' words against a tile's north clock, setup bounded
+    set_multicycle_path -setup 2 -through $words -to [get_clocks $name]
+    # other sides' words against a tile's north clock, no hold
+    set_false_path -hold -through $words -to [get_clocks $name]
+  }
+}
+
 # pass-through bus
 set fabric [at_mean_arrival clk_fabric]
 set_input_delay {*}$fabric -max 500 [get_ports {pass_south_in* pass_north_in*}]

@@ -29,6 +29,7 @@ cluster_cts_SCRIPTS := tools/clock_tree.tcl flow/cluster/cts.tcl flow/cluster/re
 cluster_repair_SCRIPTS := tools/hold_repair.tcl flow/cluster/repair.tcl flow/cluster/receive_delay.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
 cluster_shift_SCRIPTS := tools/hold_repair.tcl flow/cluster/shift.tcl flow/cluster/read.tcl flow/cluster/regions.tcl constraints/cluster_shift.sdc
 cluster_route_SCRIPTS := tools/hold_repair.tcl flow/cluster/route.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
+cluster_setup_eco_SCRIPTS := tools/setup_repair.tcl flow/cluster/setup_eco.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
 cluster_eco_SCRIPTS := tools/hold_repair.tcl flow/cluster/eco.tcl flow/cluster/read.tcl flow/cluster/regions.tcl constraints/cluster_shift.sdc
 
 # the tile's views at every corner
@@ -41,7 +42,8 @@ $(eval $(call layout_stage,cluster,cts,build/cluster/place.odb $(TILE_LEF) $(TIL
 $(eval $(call layout_stage,cluster,repair,build/cluster/cts.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,shift,build/cluster/repair.odb $(TILE_LEF) $(TILE_LIBS)))
 $(eval $(call layout_stage,cluster,route,build/cluster/shift.odb $(TILE_LEF) $(TILE_LIBS)))
-$(eval $(call layout_stage,cluster,eco,build/cluster/route.odb build/cluster/route_parasitics/SS.spef $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,setup_eco,build/cluster/route.odb build/cluster/route_parasitics/SS.spef $(TILE_LEF) $(TILE_LIBS)))
+$(eval $(call layout_stage,cluster,eco,build/cluster/setup_eco.odb build/cluster/route_parasitics/SS.spef $(TILE_LEF) $(TILE_LIBS)))
 
 # the sign-off's own extraction of the routed layout, on which the hold ECO times
 build/cluster/route_parasitics/SS.spef: build/cluster/route.odb signoff/cluster.toml
@@ -51,7 +53,7 @@ build/cluster/route_parasitics/SS.spef: build/cluster/route.odb signoff/cluster.
 	cp build/cluster/route_signoff/parasitics/SS.spef build/cluster/route_signoff/parasitics/FF.spef $(@D)/
 
 # timing repair from the clock tree on sees the slow and the fast corner
-build/cluster/cts.odb build/cluster/repair.odb build/cluster/shift.odb build/cluster/route.odb build/cluster/eco.odb: export CORNERS := SS FF
+build/cluster/cts.odb build/cluster/repair.odb build/cluster/shift.odb build/cluster/route.odb build/cluster/setup_eco.odb build/cluster/eco.odb: export CORNERS := SS FF
 build/cluster/shift.odb build/cluster/eco.odb: export SHIFT_SDC := constraints/cluster_shift.sdc
 
 # final layout, netlist and parasitics, after the hold ECO on the routed database

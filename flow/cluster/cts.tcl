@@ -136,6 +136,7 @@ foreach inst [$block getInsts] {
     dict lappend leaves $net [$inst getLocation]
   }
 }
+set memory_buffers 0
 foreach {pin root} $memory_pins {
   set box [[$pin getInst] getBBox]
   set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
@@ -154,9 +155,89 @@ foreach {pin root} $memory_pins {
       }
     }
   }
-  $pin connect $nearest
-  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$nearest getName]"
+  # its own buffer beside the pin, of the leaf driver's cell and fed from the leaf driver's input
+  # Hung on the leaf itself, a buffer's 25 fF pin and its wire to the leaf gave that leaf 72 ps of
+  # clock slew at SS on the placed wires, which no stronger leaf buffer brought under 55 ps.
+  foreach term [$nearest getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] memory_clock_buffer$memory_buffers]
+  set memory_net [odb::dbNet_create $block memory_clock$memory_buffers]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr memory_buffers
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$nearest getName] ([[$driver getMaster] getName])"
 }
+# leaf drive
+# The tree builder sized some leaf buffers for fewer or nearer sinks than they drive once the stream
+# buffers' clock pins hang on them: in the layout of 80ed517 a fabric leaf (BUFx6f, 27 flops, 45 fF)
+# gave 64.7 ps of clock slew at TT on the sign-off's extraction, against the limit of 60 and the goal
+# of 50, and its slew at SS on the placed wires (89 ps) was within 2 ps of the routed one. Each
+# buffer that drives register or memory clock pins with more than 55 ps at SS on the placed wires
+# takes a stronger buffer of its threshold voltage, round after round.
+set drive_steps {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc clock_leaf_drivers {} {
+  set pins [concat [all_registers -clock_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64"] -filter "name =~ *clk"]]
+  set worst {}
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $cell]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+      dict set worst $name $slew
+    }
+  }
+  return $worst
+}
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  dict for {name slew} [clock_leaf_drivers] {
+    if {$slew > 55.0} {
+      lappend slow $name $slew
+    }
+  }
+  puts "clock leaves over 55 ps: [expr {[llength $slow] / 2}]"
+  set changed 0
+  foreach {name slew} $slow {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+      continue
+    }
+    set index [lsearch -exact $drive_steps $size]
+    if {$index < 0 || $index == [llength $drive_steps] - 1} {
+      puts [format "%s (%s): %.1f ps, no stronger buffer" $name $master $slew]
+      continue
+    }
+    set stronger [lindex $drive_steps [expr {min($index + 2, [llength $drive_steps] - 1)}]]_ASAP7_75t_$flavour
+    puts [format "%s: %s to %s, %.1f ps" $name $master $stronger $slew]
+    replace_cell [get_cells $name] [get_lib_cells */$stronger]
+    incr upsized
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "clock leaf buffers made stronger: $upsized"
+
 # fabric port registers near their mean arrival
 # The fabric tree's root stands by its port at the south edge, and the tree builder left the stations
 # at a quarter of the height about 100 ps before those at three quarters. Each leaf net of the fabric
@@ -296,6 +377,7 @@ for {set round 0} {$round < 16} {incr round} {
     incr delays
   }
 }
+
 dict for {pin offset} [tile_clock_offsets $tile_clock_pins] {
   puts [format "%s registers from the mean: %.1f ps at SS, %.1f ps at FF" $pin {*}$offset]
 }

@@ -1,11 +1,8 @@
 source flow/cluster/read.tcl
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/setup_eco.odb
 source tools/hold_repair.tcl
 source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/cluster/regions.tcl
 set reports $::env(BUILD)/reports
@@ -23,6 +20,12 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/route_parasitics/$corner.spef
 }
+# The constraints are read on that extraction, so that the port budgets take the sign-off's reference
+# register: read before it, they took one picked on unloaded wires, 77 ps before the spine's mean at FF
+# in shift, and the stream inputs were padded into a func setup miss (cluster_check_4).
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 set before {}
 foreach inst [$block getInsts] {
@@ -39,6 +42,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $added] cells added"
+# the cells that the setup ECO resized move and have their nets routed again too
+set resized [open $::env(BUILD)/setup_eco.txt]
+foreach name [split [string trim [read $resized]] "\n"] {
+  if {$name ne ""} {
+    lappend added [$block findInst $name]
+  }
+}
+close $resized
 
 # only the new cells move
 set placed {}

@@ -9,10 +9,12 @@ source flow/cluster/regions.tcl
 set reports $::env(BUILD)/reports
 
 # constraints again, with the port budgets at the tree's mean arrival
+# The wires are estimated first, so that the constraints pick their reference register from the
+# same delays as the repair, as the sign-off does with its extraction.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_skew > $reports/repair_skew.rpt
 report_worst_slack -max
 report_worst_slack -min

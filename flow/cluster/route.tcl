@@ -3,9 +3,6 @@ read_db $::env(BUILD)/shift.odb
 source tools/hold_repair.tcl
 source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
 source flow/cluster/regions.tcl
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -17,6 +14,12 @@ set_wire_rc -clock -layer M5
 # global route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# constraints on the global routes' wires, so that the port budgets' reference register is picked
+# from the delays that the repair times
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

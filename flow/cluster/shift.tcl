@@ -3,18 +3,23 @@ read_db $::env(BUILD)/repair.odb
 source tools/hold_repair.tcl
 source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 source flow/cluster/regions.tcl
+estimate_parasitics -placement
 
 # test clock delay
 # The fabric domain takes clk_cluster in shift through the buffer that feeds its test-mode mux, and its
 # short tree puts it well before the spine's registers. Buffers go in front of the mux input until the
 # domain's mean arrival at the slow corner is within a buffer of the other registers' mean.
+# This step times clk_cluster alone with the test straps set; the constraints are read after it, so
+# that their port budgets take the reference register of the delayed tree, as the sign-off does.
 source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+create_clock -name clk_cluster -period 5000 [get_ports clk_cluster]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set mux [$block findInst u_fabric_clock_mux.u_mux]
 set test_pin ""
@@ -73,6 +78,10 @@ if {$test_pin ne "" && $gap > 0} {
   fabric_gap $fabric_nets
 }
 puts "test clock delay: $stages buffers"
+
+estimate_parasitics -placement
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 
 # hold in shift
 # In shift every register runs on clk_cluster, so the paths that func bounds as crossings, and the

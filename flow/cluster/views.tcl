@@ -17,10 +17,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
+read_spef $::env(BUILD)/final.spef
 set ::clock_tree_built 1
 read_sdc $views/views_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD)/final.spef
 
 # timing view
 write_timing_model -corner $corner -library_name dspc_cluster_$corner $views/dspc_cluster_$corner.lib

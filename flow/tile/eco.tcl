@@ -4,9 +4,6 @@ read_db $::env(BUILD)/route.odb
 source tools/hold_repair.tcl
 source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M2-M5
 set reports $::env(BUILD)/reports
 file mkdir $reports
@@ -20,6 +17,10 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/route_parasitics/$corner.spef
 }
+# constraints on that extraction, so that the port budgets take the sign-off's reference register
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 set before {}
 foreach inst [$block getInsts] {

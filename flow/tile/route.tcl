@@ -4,9 +4,6 @@ read_db $::env(BUILD)/cts.odb
 source tools/hold_repair.tcl
 source flow/common/hold_cells.tcl
 source flow/common/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
@@ -19,6 +16,12 @@ set_wire_rc -clock -layer M5
 # short in run tile_outline_5), which detailed routing absorbs, so congestion does not stop the run.
 global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
+
+# constraints on the global routes' wires, so that the port budgets' reference register is picked
+# from the delays that the repair times
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -18,10 +18,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
+read_spef $::env(BUILD)/eco.spef
 set ::clock_tree_built 1
 read_sdc $views/views_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD)/eco.spef
 
 # the registers' mean clock arrival, at which the cluster aims each tile's clock pin
 set file [open $views/dspc_tile_clock_$corner.tcl w]
