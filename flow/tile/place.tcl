@@ -6,7 +6,12 @@ read_sdc $::env(LEVEL_SDC)
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # global placement
-global_placement -timing_driven -density 0.62
+# The timing-driven placement weights late nets; the buffers that its own repair passes add on
+# estimated timing are not kept (options in tools/placement.tcl). In the layout of cec3f91 they were
+# 843 buffers at placement and 935 of the tile's 1,514 repeaters at the end, while the routed tile
+# kept 43.8 ps of setup slack; without them the tile ends at 1,178 repeaters.
+source tools/placement.tcl
+global_placement -timing_driven -density 0.62 {*}$placement_options(tile)
 
 source flow/tile/scan_stitch.tcl
 
