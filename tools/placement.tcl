@@ -3,3 +3,4 @@
 # buffers; -keep_resize_below_overflow 0 keeps none of them, and the repairs after placement buffer
 # what the placed netlist needs.
 set placement_options(tile) {-keep_resize_below_overflow 0}
+set placement_options(cluster) {-keep_resize_below_overflow 0}
