@@ -24,7 +24,7 @@ $(eval $(call content_stamp,build/cluster/stamps/synth,$(cluster_RTL) $(cluster_
 
 # floorplan with grid and pins, then placement
 cluster_floorplan_SCRIPTS := flow/cluster/floorplan.tcl flow/cluster/read.tcl flow/cluster/scan_swap.tcl flow/cluster/power.tcl flow/cluster/pins.tcl
-cluster_place_SCRIPTS := flow/cluster/place.tcl flow/cluster/read.tcl flow/cluster/scan_stitch.tcl flow/cluster/regions.tcl flow/common/checks.tcl
+cluster_place_SCRIPTS := tools/placement.tcl flow/cluster/place.tcl flow/cluster/read.tcl flow/cluster/scan_stitch.tcl flow/cluster/regions.tcl flow/common/checks.tcl
 cluster_cts_SCRIPTS := tools/clock_tree.tcl flow/cluster/cts.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
 cluster_repair_SCRIPTS := tools/hold_repair.tcl flow/cluster/repair.tcl flow/cluster/receive_delay.tcl flow/cluster/read.tcl flow/cluster/regions.tcl
 cluster_shift_SCRIPTS := tools/hold_repair.tcl flow/cluster/shift.tcl flow/cluster/read.tcl flow/cluster/regions.tcl constraints/cluster_shift.sdc

@@ -7,7 +7,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $::env(BUILD)/reports
 
 # global placement
-global_placement -timing_driven -density 0.6
+# As in the tile, the buffers that the timing-driven placement's own repair passes add on estimated
+# timing are not kept (options in tools/placement.tcl): on the tile views of 696be6e they were
+# 8,854 of the spine's 20,427 repeaters, and without them the spine ends at 19,030 repeaters,
+# 50,572 placed cells and 6,800.3 um2 of cells, with setup +36.7 ps against +7.4 ps.
+source tools/placement.tcl
+global_placement -timing_driven -density 0.6 {*}$placement_options(cluster)
 
 source flow/cluster/scan_stitch.tcl
 
