@@ -31,12 +31,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
 
-# every port but the link inputs
+# every port but the link inputs and the resets
 set cluster [at_mean_arrival clk_cluster]
 set link_inputs [get_ports {*_rx_data* *_rx_valid}]
+set resets [get_ports {rst_cluster_n rst_fabric_n}]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[lsearch -exact $link_inputs $port] < 0} {
+  if {[lsearch -exact $link_inputs $port] < 0 && [lsearch -exact $resets $port] < 0} {
     lappend inputs $port
   }
 }
@@ -128,6 +129,11 @@ foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
     set_false_path -hold -through $words -to [get_clocks $name]
   }
 }
+
+# resets
+# Both resets are asynchronous at the port in every mode and released by synchronizers in each domain, as in func, so only a bound applies. A scan shift holds them inactive (the scan shift bench ties both high), and in shift the synchronizers' first stages load their scan inputs, not the reset.
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
 
 # link inputs
 # In shift the link data and valid inputs reach only the tiles' receive FIFOs and the data pins of registers that load their scan inputs, so they are taken as asynchronous there. The tiles' views would time them against the tile clock, which arrives a tile's insertion delay after the spine's mean.
