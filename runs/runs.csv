@@ -36,3 +36,10 @@ tile_signoff_13,3428c37,timing items of sign-off,,,-5.5,,,,
 tile_signoff_14,80ed517,sign-off,46.0,0,6.0,0,0,3708,14294
 cluster_check_3,67a54be,timing check,113.1,0,9.9,,,6844,51018
 cluster_check_4,80ed517,timing check,-88.1,-1604,-7.0,,,6984,52278
+tile_signoff_15,cec3f91,sign-off,43.8,0,6.0,0,0,3714,14359
+cluster_check_6,cec3f91,timing check,15.5,0,9.9,,,6875,51632
+tile_signoff_16,696be6e,sign-off,26.3,0,6.1,0,0,3681,13912
+cluster_check_7,696be6e,timing check,7.4,0,10.0,,,6957,52948
+cluster_check_8,0c00aa4,timing check,36.7,0,10.1,,,6800,50572
+cluster_check_9,b932201,timing check,21.0,0,10.0,,,6761,49921
+cluster_signoff_8,b932201,sign-off,21.0,0,10.0,0,0,6761,49921

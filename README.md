@@ -65,18 +65,24 @@ The RTL is frozen at commit 7056033 (the link receiver's write pointer); later R
 reason recorded in `runs/`.
 
 Work on release 1.2 (the same RTL, outline, pins and targets, with fewer cells that do no logic) is
-under way on the main branch, which is not signed off. Its goals stand in the sign-off
-configurations and in `make cells-goals`, and its causes, fixes and figures are in
-[runs/cells_by_class_2.rst](runs/cells_by_class_2.rst): hold repair pads only the ends under its
-margin, with RVT delay cells, the gateway's receive FIFO words are delayed once ahead of their
-fanout, both levels' hold ECOs time on the sign-off's own parasitics, and the tile's south port
-buffers are held above its memories. On the layouts of commit 80ed517 the tile has 1,266 hold
-buffers (2,696 in release 1.1) and the spine 4,511 (11,228). The tile passes every sign-off check
-but the comparison with release 1.1's recorded figures (tile_signoff_14: setup +46.0 ps, hold
-+6.0 ps, 27.08 mW), and every tile port is within its budget in flat timing (worst link input
-517.6 ps against 550). The cluster's timing does not close there (cluster_check_4: setup -88.1 ps
-into the inbound stream buffer, hold -7.0 ps between two tile sides), and these misses stand in
-`signoff/pending`.
+on the main branch and is not yet signed off: it waits for one recorded `make signoff` on a clean
+checkout and the release runs. Its goals stand in the sign-off configurations and in
+`make cells-goals`. The causes and the first fixes are in
+[runs/cells_by_class_2.rst](runs/cells_by_class_2.rst) (hold repair pads only the ends under its
+margin, with RVT delay cells; the gateway's receive FIFO words are delayed once ahead of their
+fanout; both levels' hold ECOs time on the sign-off's own parasitics; the tile's south port buffers
+are held above its memories), and the closure in
+[runs/cells_by_class_3.rst](runs/cells_by_class_3.rst) (every layout stage reads parasitics before
+its constraints; each tile's north receive clock is a clock of its own; a setup ECO by resizing;
+the global placement keeps none of its own repair buffers; the resets are asynchronous in shift as
+in func). On the layouts of commit b932201 the tile has 13,912 placed cells with 1,094 hold buffers
+and 1,178 repeaters (release 1.1: 15,624, 2,696 and 1,409), and the spine 49,921 with 2,278 and
+18,499 (52,128, 11,228 and 11,871). The tile's whole sign-off (tile_signoff_16: setup +26.3 ps,
+hold +6.1 ps, 27.10 mW, clock slew 29.3 ps) and the cluster's (cluster_signoff_8: setup +21.0 ps,
+hold +10.0 ps, 250.19 mW, clock slew 35.0 ps, drop 1.76%) passed every check and every goal but the
+comparison with release 1.1's recorded figures, which the recorded run writes again (and, at the
+cluster, the levels check, which takes the tile's verdict). Flat timing
+on these layouts passed every session (worst link input 515.7 ps against 550).
 
 ## Building and testing
 
