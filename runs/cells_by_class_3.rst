@@ -138,6 +138,24 @@ its record alone (cell area 2,072.5 against 2,214.6 um2, wire length 114,283 aga
 with goals 5 of 5 (13,912 placed cells, 2,072.5 um2, 27.097 mW, clock slew 29.33 ps), setup
 +26.3 ps and hold +6.1 ps.
 
+The router's repair on the global routes
+----------------------------------------
+
+In the route stage of b932201 the router's repair on the global routes was applied whole: it found
+1,145 long wires, resized 6,998 cells and inserted 10,242 buffers on 8,939 nets into or over the
+tiles. Six pins were left with edges over its crosstalk figure of 71.263 ps, the worst 100.3 ps at
+the input of one of its own buffers (``load_slew52785/A``); the route log names only that one. The
+sign-off's slew, capacitance and fanout limits pass.
+
+Continuous integration
+----------------------
+
+On a clean clone of commit 1bcb31f with an empty home folder, ``.ci/run`` passed (exit 0) in 19.7
+minutes, beside the recorded sign-off run on the same machine. The cluster's early constraint audit
+took 1,004 s of it. The checks are those of earlier records; the machine is faster than the one of
+those records (the tile's flow from synthesis to its views took under four minutes here, where it
+took about twenty), so the aim of 20 minutes is met by the host, with no check dropped.
+
 Not done here
 -------------
 
