@@ -65,8 +65,10 @@ The RTL is frozen at commit 7056033 (the link receiver's write pointer); later R
 reason recorded in `runs/`.
 
 Work on release 1.2 (the same RTL, outline, pins and targets, with fewer cells that do no logic) is
-on the main branch and is not yet signed off: it waits for one recorded `make signoff` on a clean
-checkout and the release runs. Its goals stand in the sign-off configurations and in
+on the main branch. One `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 1bcb31f
+(run signoff_3, [runs/signoff_3.rst](runs/signoff_3.rst)) passed every level and every project
+check, with `signoff/pending` empty; the release runs (`signoff run --release`) on that build are
+still to be made, so release 1.1 stays the signed-off release. Its goals stand in the sign-off configurations and in
 `make cells-goals`. The causes and the first fixes are in
 [runs/cells_by_class_2.rst](runs/cells_by_class_2.rst) (hold repair pads only the ends under its
 margin, with RVT delay cells; the gateway's receive FIFO words are delayed once ahead of their
