@@ -33,8 +33,31 @@ module dspc_gateway_tile (
   localparam logic [1:0] LOAD_IDLE = 2'd0;
   localparam logic [1:0] LOAD_WAIT_LOW = 2'd1;
   localparam logic [1:0] LOAD_WAIT_HIGH = 2'd2;
+  localparam logic [1:0] LOAD_PENDING = 2'd3;
+
+  // The tile sees a load request only as a rising edge of load sampled on its divided clock.
+  // After the handshake load therefore stays low for 7 clk_cluster cycles, one more than the
+  // longest gap between tile edges (a divide-by-4 cycle and the two edges that a ratio change
+  // withholds), and a LOAD written sooner waits in LOAD_PENDING with the tile's words held.
+  localparam int LOW_CYCLES = 7;
 
   logic [1:0] load_state;
+  logic [2:0] low_count;
+  logic       low_done;
+  logic       load_pending;
+
+  assign low_done = !load && low_count == 3'(LOW_CYCLES - 1);
+  assign load_pending = load_state == LOAD_PENDING;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_count <= 3'(LOW_CYCLES - 1);
+    end else if (load) begin
+      low_count <= 3'd0;
+    end else if (!low_done) begin
+      low_count <= low_count + 3'd1;
+    end
+  end
 
   // a LOAD written while load is still high does not restart the handshake. The tile
   // would see no new rising edge, and it has been sent nothing since the first one.
@@ -45,7 +68,16 @@ module dspc_gateway_tile (
     end else begin
       case (load_state)
         LOAD_IDLE: begin
-          if (load_write) begin
+          if (load_write && low_done) begin
+            load_state <= LOAD_WAIT_LOW;
+            load <= 1'b1;
+          end else if (load_write) begin
+            load_state <= LOAD_PENDING;
+          end
+        end
+
+        LOAD_PENDING: begin
+          if (low_done) begin
             load_state <= LOAD_WAIT_LOW;
             load <= 1'b1;
           end
@@ -81,9 +113,9 @@ module dspc_gateway_tile (
   logic        holding_drop;
 
   // halted is ignored during the handshake because the tile clears it only once it sees load
-  assign halted_drop = halted && !load;
+  assign halted_drop = halted && !load && !load_pending;
 
-  assign send = holding_valid && !load && !halted && !send_stall;
+  assign send = holding_valid && !load && !load_pending && !halted && !send_stall;
   assign send_word = holding_word;
   assign holding_halted = holding_valid && halted_drop;
   assign holding_timeout = holding_valid && timeout_enable && (waited == 12'(TIMEOUT_CYCLES - 1)) && !send;
@@ -140,7 +172,7 @@ module dspc_gateway_tile (
   // status words
   always_comb begin
     case (status_address)
-      STAT_STATE: status_word = {22'd0, ratio_stored, 2'd0, ratio_applied, 1'b0, halted, loading, load};
+      STAT_STATE: status_word = {22'd0, ratio_stored, 2'd0, ratio_applied, 1'b0, halted, loading, load || load_pending};
       STAT_DROPPED: status_word = dropped_count;
       STAT_SENT: status_word = sent_count;
       STAT_RECEIVED: status_word = received_count;

@@ -501,6 +501,46 @@ module tb_spine;
     cycles(100);
     check(tile_out_count[6] == 1 && tile_out[6][0] == 32'h6000_0003, "tile_out_count[6] == 1 && tile_out[6][0] == 32'h6000_0003");
     report("real_tile_halted", ok);
+
+    clear_logs();
+
+    // a LOAD that restarts a load two words in: tile 3 at divide-by-4, tile 2 at divide-by-1 with divide-by-2 written
+    ok = 1'b1;
+    write_register(0, REG_TIMEOUT, 32'd0);
+    write_register(2, REG_DIVIDE, 32'd1);
+    for (int tile = 2; tile < 4; tile++) begin
+      logic [31:0] reply;
+      write_register(tile, REG_LOAD, 32'd0);
+      send_word(tile, pairs[0]);
+      send_word(tile, pairs[1]);
+      write_register(tile, REG_LOAD, 32'd0);
+      foreach (pairs[position]) begin
+        send_word(tile, pairs[position]);
+      end
+      send_word(tile, 32'hFFFF_FFFF);
+      inbound.push_back(beat(KIND_STATUS_REQUEST, tile, STAT_STATE, 32'd0));
+      wait_reply(tile, STAT_STATE, reply);
+      check(reply != 32'hDEAD_DEAD, $sformatf("tile %0d status reply behind the restarted image", tile));
+    end
+    cycles(300);
+    status(2, STAT_STATE, value);
+    check(value == 32'h0000_0110, "value == 32'h0000_0110");
+    status(3, STAT_STATE, value);
+    check(value == 32'h0000_0220, "value == 32'h0000_0220");
+    for (int number = 0; number < 10; number++) begin
+      send_word(2, 32'h2200_0000 | number);
+      send_word(3, 32'h3300_0000 | number);
+    end
+    drain_inbound();
+    cycles(400);
+    for (int tile = 2; tile < 4; tile++) begin
+      expected.delete();
+      for (int number = 0; number < 10; number++) begin
+        expected.push_back((tile == 2 ? 32'h2200_0000 : 32'h3300_0000) | number);
+      end
+      check(tile_out_is(tile, expected), $sformatf("tile %0d echoes after the restarted load", tile));
+    end
+    report("real_tile_load_restart", ok);
 `else
     // cluster wiring, every link but the gateway's
     for (int tile = 0; tile < 8; tile++) begin
@@ -993,6 +1033,56 @@ module tb_spine;
     end
     report("test_mode_undivided", ok);
     test_mode = 1'b0;
+
+    // a LOAD that restarts a load a few words in, at a divided clock and across ratio changes
+    begin
+      int   ratio_before [7] = '{2, 0, 1, 1, 0, 2, 2};
+      int   ratio_after [7] = '{2, 1, 0, 2, 2, 0, 0};
+      int   words [7] = '{2, 2, 2, 2, 2, 2, 4};
+      bit   halt [7] = '{1, 0, 0, 0, 0, 0, 0};
+      int   started;
+      int   finished;
+      logic [31:0] reply;
+      write_register(0, REG_TIMEOUT, 32'd0);
+      ok = 1'b1;
+      detail = "";
+      for (int step = 0; step < 7 && ok; step++) begin
+        write_register(1, REG_DIVIDE, ratio_before[step]);
+        load_tile(1, empty);
+        cycles(20);
+        if (halt[step]) begin
+          halt_request[1] = 1'b1;
+          cycles(40);
+          status(1, STAT_STATE, value);
+          check(value[2] == 1'b1, "tile 1 halted before the load");
+        end
+        write_register(1, REG_DIVIDE, ratio_after[step]);
+        started = loads_started[1];
+        finished = loads_finished[1];
+
+        // back-to-back beats: LOAD, the first words, LOAD again, a whole image, a status request
+        write_register(1, REG_LOAD, 32'd0);
+        for (int number = 0; number < words[step]; number++) begin
+          send_word(1, (number % 2 == 0) ? 32'(number / 2) : (32'h1357_0000 | number));
+        end
+        write_register(1, REG_LOAD, 32'd0);
+        pairs = '{32'h0001_0000, 32'h0000_0011 | (step << 8), 32'h0001_0001, 32'h0000_0022 | (step << 8)};
+        foreach (pairs[position]) begin
+          send_word(1, pairs[position]);
+        end
+        send_word(1, 32'hFFFF_FFFF);
+        inbound.push_back(beat(KIND_STATUS_REQUEST, 1, STAT_STATE, 32'd0));
+        wait_reply(1, STAT_STATE, reply);
+        check(reply != 32'hDEAD_DEAD, "status reply behind the restarted image");
+        cycles(300);
+        check(loads_started[1] - started == 2 && loads_finished[1] - finished == 1 && image_is(1, pairs), "two load starts, one end and the restarted image");
+        status(1, STAT_STATE, value);
+        check(value[1:0] == 2'b00 && value[5:4] == 2'(ratio_after[step] == 3 ? 2 : ratio_after[step]), "load ended at the new ratio");
+        detail = $sformatf("%0d of 7 ratio pairs, last from %0d to %0d with %0d words before the restart: started %0d finished %0d state %h", step + 1, ratio_before[step], ratio_after[step], words[step], loads_started[1] - started, loads_finished[1] - finished, value);
+      end
+      report("load_restart_divided", ok, detail);
+    end
+    clear_logs();
 
 `endif
 
