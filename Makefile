@@ -122,8 +122,9 @@ tile-signoff: build/tile/final.def build/tile/final.gds build/tile/synth.v
 
 # every level to GDS and through sign-off, with the project's own checks
 # Each step runs even when an earlier one fails, and any failure fails the target.
-SIGNOFF_TARGETS := tile-signoff tile-targets tile-prove cluster-signoff cluster-targets cells-goals feed-points-check \
-  cluster-ir-phases flat-timing targets ir-sum four-state scan-shift-routed four-state-routed pin-map-check drop-in
+SIGNOFF_TARGETS := tile-signoff tile-targets scan-cases tile-prove cluster-signoff cluster-targets cells-goals feed-points-check \
+  cluster-ir-phases flat-timing targets ir-sum four-state scan-shift-routed four-state-routed pin-map-check tile-budgets drop-in \
+  handoff-cases
 
 .PHONY: signoff tile-signoff cluster-signoff
 signoff:
@@ -159,8 +160,8 @@ tile-function:
 cluster-function:
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_cluster
 
-CI_FUNCTION_TARGETS := tile-function cluster-function
-CI_TILE_TARGETS := tile-early tile-targets tile-prove
+CI_FUNCTION_TARGETS := tile-function cluster-function unit-spine
+CI_TILE_TARGETS := tile-early tile-targets scan-cases tile-prove
 CI_CLUSTER_TARGETS := cluster-early
 
 ci:

@@ -38,3 +38,17 @@ targets: build/tile/final.def build/tile/floorplan.odb build/cluster/final.def b
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_PARASITICS)/CORNER.spef \
 	  --tile-sdc constraints/tile_func.sdc --tile-lef build/tile/views/dspc_tile.lef \
 	  --timer "$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit" --out $(CHECKS_BUILD)/targets
+
+# the scan checks on bad inputs: the tracer's cases, and a placed tile with one scan flop made plain
+.PHONY: scan-cases
+scan-cases: build/tile/place.odb
+	python3 tests/scan/test_scan_chains.py
+	@mkdir -p $(CHECKS_BUILD)/scan_cases
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && / SDFHx[0-9]_ASAP7_75t_[A-Z]+ / {sub(/ SDFHx[0-9]_ASAP7_75t_/, " DFFHQNx1_ASAP7_75t_"); done = 1} {print}' \
+	  build/tile/place.def > $(CHECKS_BUILD)/scan_cases/plain_flop.def
+	@if python3 scripts/check_floorplan.py --level tile --def $(CHECKS_BUILD)/scan_cases/plain_flop.def \
+	    --floorplan-def build/tile/floorplan.def --netlist build/tile/place.v --flow flow/tile > $(CHECKS_BUILD)/scan_cases/plain_flop.log 2>&1; then \
+	  echo "scan_cases: a tile with a plain flop passed"; exit 1; \
+	elif ! grep -q '^FAIL  no flop without scan but the write pointers (1 others' $(CHECKS_BUILD)/scan_cases/plain_flop.log; then \
+	  echo "scan_cases: the plain flop case failed for another reason"; cat $(CHECKS_BUILD)/scan_cases/plain_flop.log; exit 1; \
+	else echo "scan_cases: fails as it should: $$(grep -m1 '^FAIL  no flop' $(CHECKS_BUILD)/scan_cases/plain_flop.log)"; fi

@@ -18,10 +18,12 @@ unit-spine: $(UNIT_SPINE_BUILD)/model/tb_spine $(UNIT_SPINE_BUILD)/real/tb_spine
 
 $(UNIT_SPINE_BUILD)/model/tb_spine: $(UNIT_SPINE_LIB) $(UNIT_SPINE_LINK) $(UNIT_SPINE_RTL) $(UNIT_SPINE_BENCH) \
 		tests/unit/spine/tile_model.sv tests/unit/spine/tb_spine.sv
+	@mkdir -p $(@D)
 	$(UNIT_SPINE_VERILATOR) --top-module tb_spine -Mdir $(@D) -o tb_spine $(UNIT_SPINE_MODELS) $^
 
 $(UNIT_SPINE_BUILD)/real/tb_spine: $(UNIT_SPINE_LIB) $(sort $(wildcard rtl/core/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
 		$(UNIT_SPINE_RTL) $(UNIT_SPINE_BENCH) tests/unit/spine/tb_spine.sv
+	@mkdir -p $(@D)
 	$(UNIT_SPINE_VERILATOR) +define+REAL_TILE --top-module tb_spine -Mdir $(@D) -o tb_spine $(UNIT_SPINE_MODELS) $^
 
 unit-spine-lint:

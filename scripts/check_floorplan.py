@@ -21,6 +21,7 @@ TARGETS = {
         "pin_layers": {"M4", "M5"},
         "chains": 2,
         "chain_max": 1500,
+        "unscanned": 12,
         "bank_channel": True,
     },
     "cluster": {
@@ -34,9 +35,15 @@ TARGETS = {
         "pin_layers": {"M4", "M5", "M6", "M7"},
         "chains": 24,
         "chain_max": 1500,
+        "unscanned": 40,
         "bank_channel": False,
     },
 }
+
+# The Gray write pointers of the link receive FIFOs take the receiver's reset asynchronously, because
+# their clock is the sender's gated clock, and the kit has no scan flop with an asynchronous reset.
+# They are the only flops left off the chains: six bits for each tile FIFO, five for each gateway one.
+UNSCANNED = r"(^|[/.])(u_rx|u_receiver)\.write_pointer_gray\[\d+\]"
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -266,18 +273,24 @@ def main():
     # scan chains
     scan_flops = [c for c in components if c[1].startswith("SDFH")]
     plain_flops = [c for c in components if re.match(r"(DFF|ASYNC_DFF)", c[1])]
+    named = [c for c in plain_flops if re.search(UNSCANNED, c[0].replace("\\", ""))]
+    unnamed = [c[0].replace("\\", "") for c in plain_flops if c not in named]
+    check(not unnamed, f"no flop without scan but the write pointers ({len(unnamed)} others"
+          f"{': ' + ', '.join(unnamed[:3]) if unnamed else ''}{' ...' if len(unnamed) > 3 else ''})")
+    check(len(named) == targets["unscanned"],
+          f"{len(named)} write pointer flops without scan, {targets['unscanned']} expected")
     check(len(scan_flops) <= targets["chains"] * targets["chain_max"],
           f"{len(scan_flops)} scan flops fit {targets['chains']} chains of {targets['chain_max']}")
     if arguments.netlist:
         tracer = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_chains.py")
         result = subprocess.run([sys.executable, tracer, *arguments.netlist, "--top", arguments.top,
                                  "--chains", str(targets["chains"]),
-                                 "--max-length", str(targets["chain_max"])], capture_output=True, text=True)
+                                 "--max-length", str(targets["chain_max"]), "--unscanned", UNSCANNED],
+                                capture_output=True, text=True)
         print(result.stdout.rstrip())
         check(result.returncode == 0, f"scan chains traced in {' '.join(arguments.netlist)}")
     else:
         check(False, "scan chains: no stitched netlist given")
-    print(f"note  {len(plain_flops)} flops without scan (asynchronous-reset write pointers are expected)")
 
     print(f"{'FAIL' if failures else 'PASS'} floorplan and scan targets of the {arguments.level}: {len(failures)} failed")
     return 1 if failures else 0

@@ -495,14 +495,15 @@ class Design:
             self.counts[module.name] = total
         return self.counts[module.name]
 
-    def census(self, module, path, scan, other):
+    def census(self, module, path, scan, other, plain):
         for name, cell, _ in module.instances:
             if SCAN_FLOP.match(cell):
                 scan.append(f"{path}{name}")
             elif SEQUENTIAL.match(cell) and not LATCH.match(cell):
                 other[re.sub(r"_ASAP7_75t_\w+$", "", cell)] += 1
+                plain.append(f"{path}{name}")
             elif cell in self.modules:
-                self.census(self.modules[cell], f"{path}{name}/", scan, other)
+                self.census(self.modules[cell], f"{path}{name}/", scan, other, plain)
 
 
 def main():
@@ -513,6 +514,8 @@ def main():
     parser.add_argument("--max-length", type=int, default=1500)
     parser.add_argument("--table", help="write 'chain length parity' lines for the shift testbench")
     parser.add_argument("--json", help="write every chain with its flops in order")
+    parser.add_argument("--unscanned", required=True,
+                        help="regular expression for the flops that may stay off the chains, matched in their full names")
     arguments = parser.parse_args()
 
     modules = {}
@@ -562,7 +565,13 @@ def main():
     # every scan flop on exactly one chain
     scan_flops = []
     other = Counter()
-    design.census(top, "", scan_flops, other)
+    plain_flops = []
+    design.census(top, "", scan_flops, other, plain_flops)
+    named = re.compile(arguments.unscanned)
+    unnamed = [name for name in plain_flops if not named.search(name.replace("\\", ""))]
+    if unnamed:
+        shown = ", ".join(unnamed[:5])
+        design.error(f"{len(unnamed)} flops without scan outside the named registers: {shown}{' ...' if len(unnamed) > 5 else ''}")
     missed = [name for name in scan_flops if name not in design.visited]
     if missed:
         shown = ", ".join(missed[:5])
@@ -578,6 +587,7 @@ def main():
     print(f"scan flops: {len(scan_flops)}, on chains: {traced}")
     for cell, number in sorted(other.items()):
         print(f"not scanned: {number} {cell}")
+    print(f"not scanned and named: {len(plain_flops) - len(unnamed)}")
 
     if arguments.table:
         with open(arguments.table, "w") as table:

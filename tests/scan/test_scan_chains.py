@@ -9,11 +9,12 @@ TRACER = ROOT / "scripts" / "scan_chains.py"
 CASES = Path(__file__).resolve().parents[1] / "cases" / "scan"
 
 
-def trace(netlist, *options):
+def trace(netlist, *options, unscanned="status_flop"):
     with tempfile.TemporaryDirectory() as folder:
         table = Path(folder) / "chains.txt"
         result = subprocess.run(
-            [sys.executable, str(TRACER), str(netlist), "--top", "dspc_tile", "--chains", "2", "--table", str(table), *options],
+            [sys.executable, str(TRACER), str(netlist), "--top", "dspc_tile", "--chains", "2", "--table", str(table),
+             "--unscanned", unscanned, *options],
             capture_output=True, text=True)
         rows = table.read_text().split("\n") if table.exists() else []
     return result.returncode, result.stdout + result.stderr, [row for row in rows if row]
@@ -37,6 +38,12 @@ class ScanChainTests(unittest.TestCase):
         self.assertEqual(rows, ["0 5 0", "1 2 1"])
         self.assertIn("scan flops: 7, on chains: 7", output)
         self.assertIn("not scanned: 1 DFFASRHQNx1", output)
+        self.assertIn("not scanned and named: 1", output)
+
+    def test_unnamed_plain_flop(self):
+        status, output, _ = trace(CASES / "good.v", unscanned=r"write_pointer_gray\[\d+\]")
+        self.assertEqual(status, 1)
+        self.assertIn("1 flops without scan outside the named registers: status_flop", output)
 
     def test_broken(self):
         status, output, _ = trace(CASES / "broken.v")
