@@ -52,9 +52,11 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
        behind it, including the status request and the LOAD write that would recover it. A
        switch word that turns network 2 away from the spine does the same.
      - high
-     - A one-word holding register per link lets other beats pass. Words for a halted tile
-       are dropped and counted. A load forces network 2 to the spine, and switch settings take
-       effect only when the load ends.
+     - A one-word holding register per link lets other beats pass a single waiting word. A
+       second word for a tile that does not read waits at the head and blocks every beat
+       behind it, the LOAD write included (*Ottawa-DSPC interface*, Dispatch and its order).
+       Words for a halted tile are dropped and counted. A load forces network 2 to the
+       spine, and switch settings take effect only when the load ends.
      - bench run +test=halt, passes at commit 6acb27d (``make bench``)
    * - R4
      - A reset of the cluster domain alone withdrew ``m_axis_tvalid`` without a handshake, and

@@ -3,8 +3,8 @@ Ottawa-DSPC interface
 
 This document gives what is seen at the ports and registers of the cluster
 (``dspc_cluster``) and of its hardened tile (``dspc_tile``). It is the reference
-for the testbench and the reference model. Sizes and margins are derived in the
-plan (``doc/plan.rst``).
+for the testbench and the reference model. Sizes and margins are derived in
+*Ottawa-DSPC plan*.
 
 Cluster ports
 -------------
@@ -142,6 +142,9 @@ tile input FIFO (either network)    32         20           12
 gateway receive FIFO (per tile)     16         9            7
 ==================================  =========  ===========  =======================
 
+Used counts the words in the FIFO and its head buffer, as the occupancy at
+0x800 and 0x804 does.
+
 Words on a link are delivered in order, and none is lost or duplicated,
 whatever the ratio of the two clocks. ``full`` is also 1 in each of these cases:
 
@@ -203,14 +206,16 @@ DIV, DIVU, REM, REMU              RISC-V results, including division by zero and
 
 A halted core stops fetching and raises ``halted``. Every instruction before the
 halting one completes. ``halted`` stays 1 until the next load begins or the
-tile is reset, and falls at the first tile clock edge at which ``load`` is 1. While ``halted`` is 1, the tile takes every word that reaches
-either input FIFO and drops it, so its senders never stall behind it.
+tile is reset, and falls at the first tile clock edge at which ``load`` is 1.
+While ``halted`` is 1, the tile drops every word in either input FIFO, including
+those already there when it halted, so its senders never stall behind it.
 
 The core issues one instruction each tile cycle. Every result is forwarded to
 the instructions behind it. An instruction that uses the result of a load or a
 multiplication directly before it waits one cycle, and no other dependent
-instruction waits. A division holds execute until its result is ready, and the
-network ports and byte and halfword stores stall as described below.
+instruction waits. A branch that is not taken takes one cycle, and a taken
+branch or a jump two. A division holds execute until its result is ready, and
+the network ports and byte and halfword stores stall as described below.
 
 Program counter and instruction memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,8 +223,9 @@ Program counter and instruction memory
 The instruction memory holds 512 instructions at byte addresses 0x000 to
 0x7FC. The PC is 11 bits wide and wraps from 0x7FC to 0x000. The link address
 of JAL and JALR and the result of AUIPC are formed from this 11-bit PC, with
-bits 31:11 at 0. Bits 1:0 of a jump or branch target are ignored (no
-misaligned-fetch exception), and so are its bits 31:11.
+bits 31:11 at 0. The link address of a JAL or JALR at 0x7FC is 0x000. Bits
+1:0 of a jump or branch target are ignored (no misaligned-fetch exception), and
+so are its bits 31:11.
 
 Registers x1 to x29 are 0 when the core starts after a load.
 
@@ -241,7 +247,8 @@ address          content                               access
 ===============  ====================================  =========================================
 
 The data memory is not cleared by reset or load. Stores to the status
-addresses, and to 0x810 and above, have no effect.
+addresses, and to 0x810 and above, have no effect. Byte and halfword loads of a
+status word return its addressed bytes.
 
 Status 0x808 holds, for network 1 in bits 3:0 and for network 2 in bits 7:4,
 the synchronized ``full`` of the north, south, spine and outer transmitters, in
@@ -282,6 +289,7 @@ The switch has one setting per network.
 bits    field
 ======  ==========================================================
 1:0     input select: 0 north, 1 south, 2 spine, 3 outer
+3:2     ignored
 7:4     output mask: bit 4 north, 5 south, 6 spine, 7 outer
 31:8    ignored
 ======  ==========================================================
@@ -305,7 +313,8 @@ A load replaces the tile's instruction image and switch settings. The host
 starts it with a gateway register write (``LOAD``, below). The sequence is:
 
 1. The gateway discards any word waiting in its holding register for the tile,
-   raises ``load`` and holds back further words for the tile.
+   holds back further words for the tile, and raises ``load`` once the low time
+   of step 4 has passed.
 2. On a rising edge of ``load``, at any time, the tile drops ``loading``, holds its
    core in reset, clears ``halted``, and forces network 2's input to the spine.
 3. From the next tile edge on, network 2's FIFO shows ``full`` on every
@@ -314,7 +323,10 @@ starts it with a gateway register write (``LOAD``, below). The sequence is:
    flight, discards every word in its network 2 input FIFO, and sets the loader
    to expect an address word.
 4. The tile raises ``loading``. Once the gateway has seen ``loading`` at 0 and
-   then at 1, it drops ``load`` and releases the tile's words.
+   then at 1, it drops ``load`` and releases the tile's words. ``load`` then
+   stays 0 for at least 7 ``clk_cluster`` cycles, longer than any tile cycle
+   (divide-by-4 and the two edges that a ratio change withholds), because the
+   tile starts a load only on a rising edge of ``load`` seen on its own clock.
 5. The loader takes pairs of an address word and a data word from network 2.
 6. The end address closes the load. The tile drops ``loading``, applies the
    switch settings, clears the cycle counter and starts its core at address 0.
@@ -331,8 +343,8 @@ any other       the data word that follows is discarded
 ==============  =======================================================
 
 Each data word replaces exactly one instruction and leaves the other instruction
-of its memory row unchanged. Instructions that are not loaded keep their old
-value. A new ``LOAD`` for a tile whose load is in progress restarts it from step 1.
+of its memory row unchanged. Instructions and switch settings that are not
+loaded keep their old values. A new ``LOAD`` for a tile whose load is in progress restarts it from step 1.
 Instructions written before the restart stay written, and switch settings
 written before it are discarded. A ``LOAD`` for a running tile resets its core,
 so a word that the program has popped and not yet pushed is lost. The quiet period of the switch runs at every
@@ -369,8 +381,8 @@ kind   direction  meaning
 3      outbound   status reply: register address and tile n as in the request, word = value
 =====  =========  ================================================================
 
-Inbound beats of any other kind are discarded. Fields that are 0 above are
-ignored on input and 0 on output.
+Inbound beats of any other kind are discarded. Fields that are 0 above, and the
+register address of a kind 0 beat, are ignored on input and 0 on output.
 
 Gateway registers
 ~~~~~~~~~~~~~~~~~
@@ -381,6 +393,7 @@ address    name       scope     write
 0x00       LOAD       tile n    start (or restart) a load of tile n; the word is ignored
 0x01       DIVIDE     tile n    bits 1:0: 0 divide by 1, 1 by 2, 2 by 4, 3 by 4
 0x02       TIMEOUT    all       bit 0: 1 enables the 4,096-cycle timeout, 0 disables it
+other                           ignored
 =========  =========  ========  ===============================================================
 
 After reset every divider is at divide-by-1 and the timeout is disabled. A
@@ -394,7 +407,7 @@ Status requests
 =========  ==================================================================
 address    reply word
 =========  ==================================================================
-0x00       bit 0 ``load``, bit 1 ``loading``, bit 2 ``halted``, bits 5:4 ratio applied by the divider (0, 1 or 2), bits 9:8 ratio stored as written
+0x00       bit 0 ``load`` or a waiting ``LOAD``, bit 1 ``loading``, bit 2 ``halted``, bits 5:4 ratio applied by the divider (0, 1 or 2), bits 9:8 ratio stored as written
 0x01       words for tile n dropped (halted tile or timeout), wraps at 2^32
 0x02       words sent to tile n, wraps at 2^32
 0x03       words taken from tile n's receive FIFO towards ``m_axis``, wraps at 2^32
@@ -402,30 +415,44 @@ address    reply word
 other      0
 =========  ==================================================================
 
+The counters at 0x01 to 0x03 are 0 after ``rst_cluster_n`` and keep their
+values through ``rst_fabric_n``.
+
 Dispatch and its order
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Inbound beats are taken in the order received, at most one each
 ``clk_cluster`` cycle. Register writes and status requests act in that order.
-A status request is answered with the values of the cycle in which it is
-taken, and waits only while the previous reply has not left. Register writes,
-discarded kinds and words never wait for a status reply.
+A beat that cannot be taken waits at the head and holds back every beat behind
+it, register writes and status requests included. A status request at the head
+waits until the previous reply has left for the outbound buffer, and is
+answered with the values of the cycle in which it is taken. Register writes and
+discarded kinds never wait.
+
 A word for tile n moves into that tile's one-word holding register, and from
-there onto the link when the tile's synchronized ``full`` is 0 and ``load`` is
-0. While a word waits in a holding register, beats behind it go on, unless one
-is another word for the same tile, which waits at the head until the holding
-register is free. So words for one tile keep their order, and words for
+there onto the link when the tile's synchronized ``full`` is 0 and status 0x00
+bit 0 is 0. While a word waits in a holding register, beats behind it go on,
+unless one is another word for the same tile, which waits at the head until the
+holding register is free. So words for one tile keep their order, and words for
 different tiles may overtake each other.
 
-A word for a tile whose ``halted`` is 1 and whose ``load`` is 0 is dropped at
-once and counted, and so is a word already waiting in the holding register when
-the tile halts. With the timeout enabled, a word that has waited 4,096
-``clk_cluster`` cycles in a holding register is dropped and counted, whether it
-waits for ``full`` or for the load handshake. A word discarded by a ``LOAD``
-write is not counted. A ``LOAD`` written while the tile's ``load`` is still 1
-discards the holding register and continues the handshake already under way. With it disabled, a word waits as long as its
-tile is running, and the inbound port applies backpressure once the inbound
-buffer is full.
+The host must send each tile its words in an order that the tiles' dataflow
+consumes (for example round by round). A word at the head whose tile waits for
+words behind it, directly or through other tiles, stops the inbound path. The
+host must send no word to a tile between ``rst_cluster_n`` and that tile's
+first ``LOAD``, because the tile neither reads nor drops such words.
+
+A word for a tile whose ``halted`` is 1 and whose status 0x00 bit 0 is 0 is
+dropped at once and counted, and so is a word already waiting in the holding
+register when the tile halts. With the timeout enabled, a word that has waited
+4,096 ``clk_cluster`` cycles in a holding register is dropped and counted,
+whether it waits for ``full`` or for a load. A word discarded by a ``LOAD``
+write is not counted. A ``LOAD`` written while status 0x00 bit 0 is 1 discards
+the holding register and joins the load under way or waiting. With the timeout
+disabled, a word waits as long as its tile runs without reading it, and only
+the tile reading its words or halting, or ``rst_cluster_n``, frees a word at
+the head. The inbound port applies backpressure once the inbound buffer is
+full.
 
 Outbound beats come from the eight receive FIFOs and from status replies. The
 gateway takes one each ``clk_cluster`` cycle, round-robin over the tiles in
