@@ -37,9 +37,32 @@ all                                                                    out  shif
 ``test_mode``, ``scan_en``                                             in   shift  held at 1                  none      none      tile_shift.sdc
 =====================================================================  ===  =====  =========================  ========  ========  ==============
 
-``make tile-budgets`` reads this table, the tile's sign-off configuration and both constraint files,
-and fails on any port whose figures differ between them, on a constraint that the table does not
-list and on a limit that no constraint carries.
+Clock exceptions
+----------------
+
+The switch muxes the receive clocks together with their data, and the timer sees paths from one
+receive clock to another through these muxes. The switch takes data and clock from the same
+direction with one select register, so data launched by one receive clock is never captured by
+another. Such paths carry the exception below, where ``another`` stands for every clock of the
+pattern but the launching one.
+
+============  ====================  ====  ============  ===========  =============
+from          to                    mode  setup         hold         SDC
+============  ====================  ====  ============  ===========  =============
+``*_rx_clk``  another ``*_rx_clk``  func  multicycle 2  not checked  tile_func.sdc
+============  ====================  ====  ============  ===========  =============
+
+A setup or hold entry reads ``checked``, ``not checked`` (a false path), ``multicycle`` with its
+multiplier, or a ``max`` or ``min`` delay in ns.
+
+Check
+-----
+
+``make tile-budgets`` reads both tables, the tile's sign-off configuration and both constraint
+files. It fails on any port or clock pair whose figures differ between them, on a constraint that
+the tables do not list and on a limit that no constraint carries. Exceptions from clocks to clocks
+(multicycle paths, false paths, max and min delays and clock groups) are held to the exception
+table, and never count as port settings.
 
 Notes
 -----
@@ -48,6 +71,9 @@ The link figures follow from the cluster's own link budgets less the port buffer
 as derived in *Ottawa-DSPC plan* (Tile port budgets). The ``full`` bounds are the tile's share of
 the 2.5 ns flat bound on the ``full`` path, and the bound on ``rst_n`` is one period, because the
 reset enters only the reset controller's synchronizer.
+
+The receive-clock exception relies on a stable select. A select changes only at the end of a quiet
+period with every forwarded clock stopped.
 
 In ``shift`` every register is clocked from ``clk`` through the test-mode muxes. The receive clock
 pins then carry no clock and are timed as data like the other inputs.

@@ -90,7 +90,8 @@ handoff-cases: $(cluster_VIEWS)
 	$(call expect_failure,drop_in_long_loop,^FAIL  24 full loops,$(DROP_IN) --lef $(HANDOFF)/cluster/$(cluster_TOP).lef --liberty $(HANDOFF)/cluster/$(cluster_TOP)_CORNER.lib \
 	  --channel-rows least --segments tests/cases/drop_in_long_loop.tsv --timer "$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit" --out $(HANDOFF)/cases/drop_in_long_loop) \
 	$(call expect_failure,feed_points_phases,bounding phases .* are not IR_PHASES,$(MAKE) --no-print-directory feed-points-check IR_PHASES="10.58 15.58 33.08") \
-	$(call expect_failure,tile_budgets_drift,differ|drift|FAIL,python3 scripts/tile_budgets.py --table tests/cases/tile_budgets_drift.rst --config signoff/tile.toml --interface doc/interface.rst) \
+	$(call expect_failure,tile_budgets_drift,^fail 1/1 tile_func\.sdc: rst_n bound max is 1\.25 ns. the table gives 1\.3 ns,python3 scripts/tile_budgets.py --table tests/cases/tile_budgets_drift.rst --config signoff/tile.toml --interface doc/interface.rst) \
+	$(call expect_failure,tile_budgets_exception,^fail 1/1 tile_func\.sdc: setup from \*_rx_clk to another \*_rx_clk is multicycle 2 on 56 clock pairs. the table gives multicycle 3,python3 scripts/tile_budgets.py --table tests/cases/tile_budgets_exception.rst --config signoff/tile.toml --interface doc/interface.rst) \
 	if [ $$status = 0 ]; then echo "HANDOFF CASES PASS: every check failed on its bad input"; \
 	else echo "HANDOFF CASES FAIL: a check passed a bad input or failed for another reason"; fi; exit $$status
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the tile's port budget table to the tile's sign-off limits and to the constraints that carry them."""
+"""Hold the tile's port budget and clock exception tables to the tile's sign-off limits and to the constraints
+that carry them."""
 
 import argparse
 import fnmatch
@@ -32,8 +33,54 @@ proc get_ports {args} {
 }
 proc all_inputs {args} { set found {}; foreach {port direction} $::ports { if {$direction eq "in"} { lappend found $port } }; set found }
 proc all_outputs {args} { set found {}; foreach {port direction} $::ports { if {$direction eq "out"} { lappend found $port } }; set found }
-proc get_clocks {args} { lindex $args end }
+
+# Clocks are returned as clock:name, so that an exception can tell a clock from a port of the same name.
+set ::clocks {}
+proc get_clocks {args} {
+  set found {}
+  foreach pattern [lindex $args end] {
+    set hits 0
+    foreach clock $::clocks {
+      if {[string match $pattern $clock]} { lappend found clock:$clock; incr hits }
+    }
+    if {!$hits} { lappend ::records [list unclocked $pattern] }
+  }
+  lsort -unique $found
+}
 proc all_clocks {} { return {} }
+proc clock_name {object} { regsub {^clock:} $object "" }
+proc clock_side {found key} {
+  if {![dict exists $found $key]} { return {} }
+  set names {}
+  foreach object [dict get $found $key] {
+    if {![string match clock:* $object]} { return {} }
+    lappend names [clock_name $object]
+  }
+  return $names
+}
+proc clock_exception {command found checks form value} {
+  set from [clock_side $found -from]
+  set to [clock_side $found -to]
+  set clocked [string match *clock:* [dict values $found]]
+  if {[llength $from] && [llength $to] && ![dict exists $found -through]} {
+    foreach launch $from {
+      foreach capture $to {
+        foreach check $checks { lappend ::records [list exception $check $launch $capture $form $value] }
+      }
+    }
+  } elseif {$clocked && !([dict exists $found -from] && [dict exists $found -to] && ![dict exists $found -through])} {
+    lappend ::records [list unread $command]
+  }
+}
+proc unstated {command found} {
+  foreach key {-from -to} {
+    if {[dict exists $found $key]} {
+      foreach port [dict get $found $key] {
+        if {[dict exists $::ports $port]} { lappend ::records [list unstated $command $port] }
+      }
+    }
+  }
+}
 proc at_mean_arrival {clock} { list -clock $clock -mean }
 proc options {arguments flags} {
   set found [dict create]
@@ -60,7 +107,7 @@ proc external {kind arguments} {
   if {![llength $sides]} { set sides {max min} }
   foreach port $targets {
     foreach side $sides {
-      lappend ::records [list $kind $port [dict get $found -clock] $reference $side $value]
+      lappend ::records [list $kind $port [clock_name [dict get $found -clock]] $reference $side $value]
     }
   }
 }
@@ -68,6 +115,7 @@ proc set_input_delay {args} { external input $args }
 proc set_output_delay {args} { external output $args }
 proc set_max_delay {args} {
   lassign [options $args {-ignore_clock_latency}] found rest
+  clock_exception set_max_delay $found setup max [lindex $rest 0]
   foreach key {-from -to} {
     if {[dict exists $found $key]} {
       foreach port [dict get $found $key] {
@@ -76,8 +124,26 @@ proc set_max_delay {args} {
     }
   }
 }
+proc set_min_delay {args} {
+  lassign [options $args {-ignore_clock_latency}] found rest
+  clock_exception set_min_delay $found hold min [lindex $rest 0]
+  unstated set_min_delay $found
+}
+proc set_multicycle_path {args} {
+  lassign [options $args {-setup -hold -start -end}] found rest
+  set checks {}
+  foreach check {setup hold} { if {[dict exists $found -$check]} { lappend checks $check } }
+  if {![llength $checks]} { set checks setup }
+  clock_exception set_multicycle_path $found $checks multicycle [lindex $rest 0]
+  unstated set_multicycle_path $found
+}
 proc set_false_path {args} {
   lassign [options $args {-hold -setup}] found rest
+  set checks {}
+  foreach check {setup hold} { if {[dict exists $found -$check]} { lappend checks $check } }
+  if {![llength $checks]} { set checks {setup hold} }
+  clock_exception set_false_path $found $checks false -
+  if {"setup" in $checks} { unstated set_false_path $found }
   if {![dict exists $found -hold]} return
   foreach key {-from -to} {
     if {[dict exists $found $key]} {
@@ -90,10 +156,36 @@ proc set_false_path {args} {
 proc create_clock {args} {
   lassign [options $args {}] found rest
   foreach port [lindex $rest 0] { lappend ::records [list clock $port [dict get $found -period]] }
+  name_clock $found [lindex $rest 0]
 }
 proc create_generated_clock {args} {
-  lassign [options $args {}] found rest
+  lassign [options $args {-invert}] found rest
   foreach port [lindex $rest 0] { lappend ::records [list generated $port [dict get $found -source]] }
+  name_clock $found [lindex $rest 0]
+}
+proc name_clock {found ports} {
+  set name [expr {[dict exists $found -name] ? [dict get $found -name] : [lindex $ports 0]}]
+  if {$name ni $::clocks} { lappend ::clocks $name }
+  lappend ::records [list named $name]
+}
+proc set_clock_groups {args} {
+  set groups {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    if {[lindex $args $index] eq "-group"} {
+      lappend groups [lmap object [lindex $args [incr index]] { clock_name $object }]
+    }
+  }
+  if {[llength $groups] < 2} { lappend ::records [list unread set_clock_groups] }
+  foreach group $groups {
+    foreach other $groups {
+      if {$other eq $group} continue
+      foreach launch $group {
+        foreach capture $other {
+          foreach check {setup hold} { lappend ::records [list exception $check $launch $capture false -] }
+        }
+      }
+    }
+  }
 }
 proc set_case_analysis {value ports} { foreach port $ports { lappend ::records [list case $port $value] } }
 proc set_load {value ports} { lappend ::records [list load $value [llength $ports]] }
@@ -139,24 +231,41 @@ def run_sdc(path, ports):
     return [line.split() for line in result.stdout.splitlines() if line.strip()]
 
 
-def read_table(path):
+def read_tables(path):
+    """Every simple table of the document, as a list of rows, and the document's text."""
     with open(path) as handle:
         lines = handle.read().split("\n")
     rules = [number for number, line in enumerate(lines) if re.match(r"^=+( +=+)+\s*$", line)]
-    if len(rules) < 3:
-        raise ValueError(f"{path}: no budget table")
-    spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[rules[0]])]
+    if len(rules) % 3:
+        raise ValueError(f"{path}: a table with other than one header row")
+    tables = []
+    for top, middle, bottom in zip(rules[0::3], rules[1::3], rules[2::3]):
+        spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[top])]
 
-    def cells(line):
-        return [line[left:(spans[index + 1][0] if index + 1 < len(spans) else len(line))].strip()
-                for index, (left, right) in enumerate(spans)]
+        def cells(line):
+            return [line[left:(spans[index + 1][0] if index + 1 < len(spans) else len(line))].strip()
+                    for index, (left, right) in enumerate(spans)]
 
-    header = [cell.lower() for cell in cells(lines[rules[0] + 1])]
-    rows = []
-    for number in range(rules[1] + 1, rules[2]):
-        if lines[number].strip():
-            rows.append(dict(zip(header, cells(lines[number]))) | {"line": number + 1})
-    return rows, "\n".join(lines)
+        header = [cell.lower() for cell in cells(lines[top + 1])]
+        rows = []
+        for number in range(middle + 1, bottom):
+            if lines[number].strip():
+                rows.append(dict(zip(header, cells(lines[number]))) | {"line": number + 1})
+        tables.append((header, rows))
+    return tables, "\n".join(lines)
+
+
+def read_table(path):
+    """The port rows and the clock exception rows of the budget document, and its text."""
+    tables, text = read_tables(path)
+    ports = [rows for header, rows in tables if "ports" in header]
+    exceptions = [rows for header, rows in tables if "from" in header and "to" in header]
+    if len(ports) != 1 or len(exceptions) > 1:
+        raise ValueError(f"{path}: needs one budget table and at most one clock exception table")
+    columns = {"from", "to", "mode", "setup", "hold", "sdc"}
+    if any(columns - set(header) for header, rows in tables if "from" in header and "to" in header):
+        raise ValueError(f"{path}: the clock exception table needs the columns {', '.join(sorted(columns))}")
+    return ports[0], (exceptions[0] if exceptions else []), text
 
 
 def figure(text):
@@ -213,6 +322,12 @@ def measured(records):
         kind = record[0]
         if kind == "unmatched":
             faults.append(f"the pattern {record[1]} matches no tile port")
+        elif kind == "unclocked":
+            faults.append(f"the pattern {record[1]} matches no clock")
+        elif kind == "unstated":
+            faults.append(f"{record[2]}: a {record[1]} on a port is not a setting that the table can state")
+        elif kind == "unread":
+            faults.append(f"a {record[1]} on clocks is not from clocks to clocks, which the table cannot state")
         elif kind in ("input", "output"):
             _, port, clock, reference, side, value = record
             entry = delays.setdefault((kind, port), {"clock": clock, "reference": reference, "min": None, "max": None})
@@ -235,6 +350,69 @@ def measured(records):
     for (kind, port), entry in delays.items():
         found[(kind, port)] = (entry["clock"], entry["reference"], entry["min"], entry["max"])
     return found, faults
+
+
+def exceptions(records):
+    """{(check, from, to): (form, value)} of the clock-to-clock exceptions, the clock names, and faults."""
+    found = {}
+    faults = []
+    for record in records:
+        if record[0] != "exception":
+            continue
+        _, check, launch, capture, form, value = record
+        if form == "multicycle":
+            setting = (form, float(value))
+        elif form in ("max", "min"):
+            setting = (form, float(value) / 1000)
+        else:
+            setting = (form, None)
+        key = (check, launch, capture)
+        if key in found and not close(found[key], setting):
+            faults.append(f"{check} from {launch} to {capture} is set as both {show_check(found[key])} "
+                          f"and {show_check(setting)}")
+        found[key] = setting
+    clocks = sorted({record[1] for record in records if record[0] == "named"})
+    return found, clocks, faults
+
+
+def check_setting(text, line):
+    """(form, value) of a setup or hold cell of the exception table, or None where the check stays."""
+    if text == "checked":
+        return None
+    if text == "not checked":
+        return ("false", None)
+    match = re.match(r"multicycle (\d+)$", text)
+    if match:
+        return ("multicycle", float(match.group(1)))
+    match = re.match(r"(max|min) ([\d.]+) ns$", text)
+    if match:
+        return (match.group(1), float(match.group(2)))
+    raise ValueError(f"line {line}: cannot read '{text}'")
+
+
+def show_check(setting):
+    if setting is None:
+        return "checked"
+    form, value = setting
+    if form == "false":
+        return "not checked"
+    if form == "multicycle":
+        return f"multicycle {value:g}"
+    return f"{form} {value:g} ns"
+
+
+def row_clocks(row, clocks):
+    """[(from, to)] of the clock pairs that an exception row names."""
+    launches = [clock for clock in clocks
+                if any(fnmatch.fnmatchcase(clock, pattern) for pattern in re.findall(r"``([^`]+)``", row["from"]))]
+    others = row["to"].startswith("another ")
+    captures = [clock for clock in clocks
+                if any(fnmatch.fnmatchcase(clock, pattern) for pattern in re.findall(r"``([^`]+)``", row["to"]))]
+    return [(launch, capture) for launch in launches for capture in captures if not (others and launch == capture)]
+
+
+def row_name(row):
+    return f"from {row['from'].replace('``', '')} to {row['to'].replace('``', '')}"
 
 
 def config_modes(config):
@@ -275,6 +453,16 @@ def close(one, other):
     return one == other
 
 
+FIELDS = {
+    "bound": ("max", "hold"),
+    "input": ("clock", "reference", "min", "max"),
+    "output": ("clock", "reference", "min", "max"),
+    "clock": ("period",),
+    "generated": ("source",),
+    "case": ("value",),
+}
+
+
 def show(value):
     if isinstance(value, tuple) and len(value) == 2:
         return f"{value[0]} ns" + (" with hold cut" if value[1] else " with hold checked")
@@ -282,6 +470,23 @@ def show(value):
         clock, reference, low, high = value
         return f"{low if low is not None else 'none'} to {high} ns against {clock} ({reference})"
     return str(value)
+
+
+def show_field(field, value):
+    if field == "hold":
+        return "cut" if value else "checked"
+    if value is None:
+        return "none"
+    if isinstance(value, float):
+        return f"{value:g} ns"
+    return str(value)
+
+
+def pairs_text(pairs):
+    launch, capture = pairs[0]
+    if len(pairs) == 1:
+        return f"1 clock pair ({launch} to {capture})"
+    return f"{len(pairs)} clock pairs (first {launch} to {capture})"
 
 
 def main():
@@ -294,7 +499,7 @@ def main():
 
     faults = []
     ports = tile_ports(args.interface)
-    rows, text = read_table(args.table)
+    rows, exception_rows, text = read_table(args.table)
     entries, modes = config_modes(args.config)
 
     expected = {}
@@ -315,6 +520,8 @@ def main():
 
     found = {}
     electrical = {}
+    clock_found = {}
+    clocks = {}
     for sdc, mode in modes.items():
         path = os.path.join(args.sdc_dir, sdc)
         try:
@@ -323,11 +530,15 @@ def main():
             faults.append(str(error))
             continue
         values, sdc_faults = measured(records)
-        faults += [f"{sdc}: {fault}" for fault in sdc_faults]
+        settings, clocks[sdc], clock_faults = exceptions(records)
+        faults += [f"{sdc}: {fault}" for fault in sdc_faults + clock_faults]
         for (kind, port), value in values.items():
             found[(sdc, kind, port)] = value
+        for (check, launch, capture), setting in settings.items():
+            clock_found[(sdc, check, launch, capture)] = setting
         electrical[sdc] = [record for record in records if record[0] in ("driver", "load")]
 
+    # port settings
     for key in sorted(set(expected) | set(found)):
         sdc, kind, port = key
         want = expected.get(key, (None, None))[0]
@@ -336,9 +547,56 @@ def main():
             faults.append(f"{sdc}: {port} has no {kind} setting, the table gives {show(want)} (line {expected[key][1]})")
         elif key not in expected:
             faults.append(f"{sdc}: {port} has the {kind} setting {show(have)}, which the table does not list")
-        elif not close(want, have):
-            faults.append(f"{sdc}: {port} {kind} is {show(have)}, the table gives {show(want)} (line {expected[key][1]})")
+        else:
+            wants = want if isinstance(want, tuple) else (want,)
+            haves = have if isinstance(have, tuple) else (have,)
+            for field, one, other in zip(FIELDS[kind], haves, wants):
+                if not close(one, other):
+                    faults.append(f"{sdc}: {port} {kind} {field} is {show_field(field, one)}, "
+                                  f"the table gives {show_field(field, other)} (line {expected[key][1]})")
 
+    # clock exceptions
+    clock_expected = {}
+    compared = []
+    for row in exception_rows:
+        sdc = row["sdc"]
+        if modes.get(sdc) != row["mode"]:
+            faults.append(f"line {row['line']}: {sdc} is not the {row['mode']} constraint file of {args.config}")
+            continue
+        pairs = row_clocks(row, clocks.get(sdc, []))
+        if not pairs:
+            faults.append(f"line {row['line']}: {row_name(row)} names no pair of clocks of {sdc}")
+        for check in ("setup", "hold"):
+            setting = check_setting(row[check], row["line"])
+            for launch, capture in pairs:
+                key = (sdc, check, launch, capture)
+                if key in clock_expected:
+                    faults.append(f"line {row['line']}: {check} from {launch} to {capture} is already given "
+                                  f"on line {clock_expected[key][1]['line']}")
+                clock_expected[key] = (setting, row)
+        compared.append((row, len(pairs)))
+
+    differences = {}
+    unlisted = {}
+    for key in sorted(set(clock_expected) | set(clock_found)):
+        sdc, check, launch, capture = key
+        have = clock_found.get(key)
+        if key in clock_expected:
+            want, row = clock_expected[key]
+            if not close(want, have):
+                differences.setdefault((sdc, row["line"], check, have, want), []).append((launch, capture))
+        else:
+            unlisted.setdefault((sdc, check, have), []).append((launch, capture))
+    for (sdc, line, check, have, want), pairs in differences.items():
+        row = next(row for row in exception_rows if row["line"] == line)
+        total = sum(1 for key in clock_expected if key[:2] == (sdc, check) and clock_expected[key][1] is row)
+        share = pairs_text(pairs) if len(pairs) < total else f"{total} clock pairs"
+        faults.append(f"{sdc}: {check} {row_name(row)} is {show_check(have)} on {share}, "
+                      f"the table gives {show_check(want)} (line {line})")
+    for (sdc, check, have), pairs in unlisted.items():
+        faults.append(f"{sdc}: {check} {show_check(have)} on {pairs_text(pairs)}, which the table does not list")
+
+    # sign-off limits
     used = set()
     for (sdc, kind, port), value in found.items():
         if kind not in ("input", "output"):
@@ -369,14 +627,26 @@ def main():
             if f"``{driver}``" not in text or not re.search(rf"\b{load:g} fF", text):
                 faults.append(f"{args.table}: does not state the {driver} driver and the {load:g} fF load")
 
-    for fault in faults:
-        print(f"fail {fault}")
+    # summary
+    for sdc, mode in modes.items():
+        settings = sum(1 for key in expected if key[0] == sdc)
+        port_rows = sum(1 for row in rows if row["sdc"] == sdc)
+        print(f"{mode}: {port_rows} port rows, {settings} port settings against {sdc}")
+    for row, count in compared:
+        print(f"{row['mode']}: {row_name(row)}, setup {row['setup']}, hold {row['hold']}, "
+              f"{count} clock pairs against {row['sdc']}")
+    for index, fault in enumerate(faults, 1):
+        print(f"fail {index}/{len(faults)} {fault}")
     checked = len(expected)
+    pairs = sum(count for row, count in compared)
     if faults:
-        print(f"TILE BUDGETS FAIL: {len(faults)} differences over {checked} port settings of {len(rows)} rows")
+        print(f"TILE BUDGETS FAIL: {len(faults)} difference{'s' if len(faults) > 1 else ''} over {checked} port "
+              f"settings of {len(rows)} port rows and {pairs} clock pairs of {len(exception_rows)} exception "
+              f"row{'s' if len(exception_rows) != 1 else ''}")
         return 1
-    print(f"TILE BUDGETS PASS: {len(rows)} rows, {checked} port settings in {len(modes)} modes match "
-          f"{args.config} and the constraints")
+    print(f"TILE BUDGETS PASS: {len(rows)} port rows with {checked} port settings and {len(exception_rows)} exception "
+          f"row{'s' if len(exception_rows) != 1 else ''} with {pairs} clock pairs, in {len(modes)} modes, "
+          f"match {args.config} and the constraints")
     return 0
 
 
