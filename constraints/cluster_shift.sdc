@@ -31,18 +31,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
 
-# every port but the link inputs and the resets
+# every port
 set cluster [at_mean_arrival clk_cluster]
-set link_inputs [get_ports {*_rx_data* *_rx_valid}]
-set resets [get_ports {rst_cluster_n rst_fabric_n}]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[lsearch -exact $link_inputs $port] < 0 && [lsearch -exact $resets $port] < 0} {
-    lappend inputs $port
-  }
-}
-set_input_delay {*}$cluster -max 2000 $inputs
-set_input_delay {*}$cluster -min 0 $inputs
+set_input_delay {*}$cluster -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$cluster -min 0 [all_inputs -no_clocks]
 set data_outputs {}
 foreach port [all_outputs] {
   if {![string match *_tx_clk [get_name $port]]} {
@@ -130,12 +122,18 @@ foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
   }
 }
 
-# resets
-# Both resets are asynchronous at the port in every mode and released by synchronizers in each domain, as in func, so only a bound applies. A scan shift holds them inactive (the scan shift bench ties both high), and in shift the synchronizers' first stages load their scan inputs, not the reset.
-set_max_delay 1000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
-
 # link inputs
-# In shift the link data and valid inputs reach only the tiles' receive FIFOs and the data pins of registers that load their scan inputs, so they are taken as asynchronous there. The tiles' views would time them against the tile clock, which arrives a tile's insertion delay after the spine's mean.
-set_max_delay 1000 -ignore_clock_latency -from $link_inputs
-set_false_path -hold -from $link_inputs
+# In shift the tiles' receive FIFOs are written on the tile clock through the test-mode muxes, so a
+# tile's receive clock pins clock nothing. The tiles' views are written in func and time each side's
+# words only against receive clock pins, which carry clk_cluster here, forwarded by a neighbouring
+# tile or the gateway. Hold from the link inputs is therefore not checked at the tile pins. Flat
+# timing, with the tiles' netlists, checks it against the FIFOs that shift clocks.
+set link_pins {}
+foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
+  if {![string is true -strict [get_property $tile is_hierarchical]]} {
+    lappend link_pins {*}[get_pins "[get_name $tile]/*_rx_data* [get_name $tile]/*_rx_valid"]
+  }
+}
+if {[llength $link_pins]} {
+  set_false_path -hold -from [get_ports {*_rx_data* *_rx_valid}] -to $link_pins
+}

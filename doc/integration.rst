@@ -101,11 +101,11 @@ cluster, 425.6 ps in the receiving one, and 0.3 ps of crossings at 19 rows or 4.
 753.5 and 758.0 ps in all. Each cluster's part stays under 430 ps against its 1.15 ns.
 
 Pin map
--------Pin map
 -------
 
-Every signal pin is listed in ``doc/cluster_pin_map.csv`` with its edge, layer, centre, the clock
-it is timed against and its budgets in ``func`` and ``shift``. The map is generated from the
+Every signal pin is listed in ``doc/cluster_pin_map.csv`` with its edge, layer and centre, and for
+``func`` and ``shift`` each with how it is timed, the clock and reference it is timed against and
+its budgets. The map is generated from the
 routed DEF by ``scripts/pin_map.py`` (``make pin-map``), and ``make handoff`` writes the same map
 beside the views. Supply pins are left out.
 
@@ -137,7 +137,7 @@ Port budgets
 ===================================  =============================  ===============  ================  ===============
 ports                                against                        func, in         func, out         shift
 ===================================  =============================  ===============  ================  ===============
-``*_rx_data``, ``*_rx_valid``        ``*_rx_clk`` at the pin        0 to 0.5 ns                        bounded, 1.0 ns
+``*_rx_data``, ``*_rx_valid``        ``*_rx_clk`` at the pin        0 to 0.5 ns                        0 to 2.0 ns
 ``*_tx_data``, ``*_tx_valid``        ``*_tx_clk`` at the pin                         0 to 0.75 ns      0 to 2.0 ns
 ``pass_*``                           ``clk_fabric``, mean arrival   0 to 0.5 ns      0 to 0.5 ns       0 to 2.0 ns
 ``s_axis_*``, ``m_axis_*``           ``clk_fabric``, mean arrival   0 to 0.45 ns     0 to 0.45 ns      0 to 2.0 ns
@@ -149,8 +149,11 @@ ports                                against                        func, in    
 
 ``clk_cluster`` runs at 1.25 ns in ``func`` and 5.0 ns in ``shift``, ``clk_fabric`` at 1.0 ns,
 and each ``*_rx_clk`` at 1.25 ns. Each ``*_tx_clk`` is generated from ``clk_cluster``.
-``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in ``shift``. The tile's own
-budgets are in *Tile port budgets*.
+``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in ``shift``. In ``shift`` every
+other port, the resets, ``full`` flags and link inputs included, is timed against the mean arrival
+of ``clk_cluster``. The tile's views are written in ``func`` and cannot time a link input's hold
+in ``shift``, so the cluster's own sign-off checks only its setup, and flat timing checks its hold
+against the receive FIFOs that ``shift`` clocks. The tile's own budgets are in *Tile port budgets*.
 
 Links between clusters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -185,13 +188,16 @@ ports                                    notes
 ``scan_in[23:0]``, ``scan_out[23:0]``    2.0 ns in and out in ``shift``
 =======================================  =========================================
 
-All of these stand on the south edge in the spine. Each cluster's ``clk_cluster`` may differ from
-its neighbors' in frequency and phase, since every link is asynchronous. Either reset may be
-asserted alone. A reset of one clock domain drops the words in the crossing FIFOs and nothing
-else, and no port accepts a transfer while the logic behind it is in reset. The rules and the
-minimum pulse widths are given in *Ottawa-DSPC interface* (Resets). Scan chains 2n and 2n+1
-belong to tile index n (0 to 3 west, 4 to 7 east) and chains 16 to 23 to the spine, each on its
-own port pair, at most 1,500 flops a chain.
+All of these stand on the south edge in the spine. Every cluster's ``clk_cluster`` runs at
+800 MHz, and neighbours differ in phase and drift only. The links are asynchronous, but their
+margins hold only for senders no slower than divide-by-4 of 800 MHz into receivers at 800 MHz
+(*Ottawa-DSPC plan*, Link flow control and Reset and select margins), and a neighbour that sends
+every 10 ns loses its last word at a select change. Either reset may be asserted alone. A reset
+of one clock domain drops the words in the crossing FIFOs and nothing else, and no port accepts a
+transfer while the logic behind it is in reset. The rules and the minimum pulse widths are given
+in *Ottawa-DSPC interface* (Resets). Scan chains 2n and 2n+1 belong to tile index n (0 to 3 west,
+4 to 7 east) and chains 16 to 23 to the spine, each on its own port pair, at most 1,500 flops a
+chain.
 
 Supply
 ------

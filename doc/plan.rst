@@ -492,3 +492,9 @@ Each tile has two chains and the spine eight, with at most 1,500 flops a chain. 
 chain has its own ``scan_in`` and ``scan_out`` port. The first synthesis gave 2,180 registers a
 tile, about 1,090 a chain, and the spine's estimate of 6,400 flops gives 800 a chain. Chains are
 stitched by location after the first global placement.
+
+Scan is full but for 136 flops, which are a miss against the requirement of full scan. They are
+the Gray write pointers of the link receive FIFOs (6 bits in each of the 16 tile FIFOs, 5 bits in
+each of the 8 gateway FIFOs). Their clock is the sender's gated clock, which may not run, so they
+take the receiver's reset asynchronously, and the kit has no scan flop with an asynchronous reset.
+The floorplan and scan check fails on any other flop without scan.

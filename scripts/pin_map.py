@@ -12,8 +12,14 @@ import tomllib
 
 EDGES = ("west", "east", "north", "south")
 MODES = ("func", "shift")
-COLUMNS = ["pin", "direction", "edge", "layer", "x_um", "y_um", "timing", "clock", "reference",
-           "func_min_ns", "func_max_ns", "shift_min_ns", "shift_max_ns"]
+COLUMNS = ["pin", "direction", "edge", "layer", "x_um", "y_um",
+           "func_timing", "func_clock", "func_reference", "func_min_ns", "func_max_ns",
+           "shift_timing", "shift_clock", "shift_reference", "shift_min_ns", "shift_max_ns"]
+
+# In shift every register runs on clk_cluster, so every port but the clocks and the test straps is
+# timed against its mean arrival, as the shift constraints set it.
+SHIFT_CLOCKS = ("clk_cluster", "*_tx_clk")
+SHIFT_STRAPS = ("test_mode", "scan_en")
 
 # DEF orientations as (a, b, c, d): x' = a x + b y, y' = c x + d y
 ORIENTATIONS = {
@@ -271,6 +277,7 @@ def map_pins(die, pins, rules, link_edges, entries):
             prefix = base[:len(base) - len(rule["pattern"]) + 1] if rule["pattern"].startswith("*") else ""
             clock = clock.replace("*", prefix)
         budgets = {mode: budget(base, pin["direction"], mode, entries) for mode in MODES}
+        shift_budget = budgets["shift"]
         reference = ""
         if clock == "":
             timing, clock = "clock", base
@@ -286,9 +293,24 @@ def map_pins(die, pins, rules, link_edges, entries):
                 continue
             reference = (budgets["func"] or budgets["shift"])[2]
 
+        if any(fnmatch.fnmatchcase(base, pattern) for pattern in SHIFT_CLOCKS):
+            shift = ("clock", base, "")
+            budgets["shift"] = None
+        elif base in SHIFT_STRAPS:
+            shift = ("static", "", "")
+            budgets["shift"] = None
+        elif shift_budget is None:
+            faults.append(f"{name}: no [[timing.port]] entry gives it a budget in shift")
+            continue
+        else:
+            shift = ("delay", "clk_cluster", shift_budget[2])
+            budgets["shift"] = shift_budget
+
         layers = "+".join(sorted({shape[0] for shape in shapes}))
         row = {"pin": name, "direction": pin["direction"].lower(), "edge": edge, "layer": layers,
-               "x_um": f"{x:.3f}", "y_um": f"{y:.3f}", "timing": timing, "clock": clock, "reference": reference}
+               "x_um": f"{x:.3f}", "y_um": f"{y:.3f}",
+               "func_timing": timing, "func_clock": clock, "func_reference": reference,
+               "shift_timing": shift[0], "shift_clock": shift[1], "shift_reference": shift[2]}
         for mode in MODES:
             value = budgets[mode]
             row[f"{mode}_min_ns"] = f"{value[0]:.3f}" if value else ""

@@ -26,6 +26,8 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+# the resets keep the shift stage's 20 ps for flat timing's later port reference
+set_input_delay {*}$cluster -min -20 [get_ports {rst_cluster_n rst_fabric_n}]
 report_worst_slack -min
 set before {}
 foreach inst [$block getInsts] {

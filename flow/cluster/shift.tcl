@@ -90,6 +90,10 @@ set_propagated_clock [all_clocks]
 # stage and sign-off in run cluster_signoff_1, to the func repairs and routing after it, so this
 # stage repairs them against an input that changes 40 ps before the clock.
 set_input_delay {*}$cluster -min -40 [get_ports pass_north_in*]
+# Flat timing takes the port reference from the mean over every register, tiles included, which
+# stands about 15 ps after the spine's mean at FF, so the resets are repaired against an input
+# that changes 20 ps before the clock.
+set_input_delay {*}$cluster -min -20 [get_ports {rst_cluster_n rst_fabric_n}]
 estimate_parasitics -placement
 report_worst_slack -min
 set fast_buffers [hold_repair_cells]
