@@ -20,6 +20,47 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/route_parasitics/$corner.spef
 }
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+remove_fillers
+
+# slew on the extraction
+# The repair on the global routes left two scan enable nets, each a BUFx2 into about 40 pins, at
+# 0.369 ns of slew at SS on the sign-off's extraction, against 0.32 ns (cluster precheck on
+# f0f29dd). The driver of every net over the limit here takes the strongest buffer of its family.
+# A whole repair_design at this point resized the crossings' buffers and cost 118 ps of hold.
+# The constraints come after, since shift holds scan_en.
+set slew_report $reports/eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set stream [open $slew_report]
+set slew_drivers {}
+foreach line [split [read $stream] "\n"] {
+  if {[string match "*VIOLATED*" $line]} {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin]} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver]} {
+        lappend slew_drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+}
+close $stream
+set slew_resized {}
+foreach name [lsort -unique $slew_drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]+)$} $master -> vt] && ![string match BUFx12f* $master]} {
+    puts "slew: $name $master to BUFx12f_ASAP7_75t_$vt"
+    replace_cell $name BUFx12f_ASAP7_75t_$vt
+    lappend slew_resized $inst
+  } else {
+    puts "slew: $name $master left as it is"
+  }
+}
+
 # The constraints are read on that extraction, so that the port budgets take the sign-off's reference
 # register: read before it, they took one picked on unloaded wires, 77 ps before the spine's mean at FF
 # in shift, and the stream inputs were padded into a func setup miss (cluster_check_4).
@@ -29,11 +70,6 @@ set_propagated_clock [all_clocks]
 # the resets keep the shift stage's 20 ps for flat timing's later port reference
 set_input_delay {*}$cluster -min -20 [get_ports {rst_cluster_n rst_fabric_n}]
 report_worst_slack -min
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-remove_fillers
 set fast_buffers [hold_repair_cells]
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 other_repair_cells $fast_buffers
@@ -44,7 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $added] cells added"
-# the cells that the setup ECO resized move and have their nets routed again too
+# the cells resized for slew and by the setup ECO move and have their nets routed again too
+lappend added {*}$slew_resized
 set resized [open $::env(BUILD)/setup_eco.txt]
 foreach name [split [string trim [read $resized]] "\n"] {
   if {$name ne ""} {
