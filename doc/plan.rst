@@ -68,7 +68,9 @@ live registers. No case analysis is set on it, so timing sees the root clock's f
 is the divide-by-1 case of ``func``. A new ratio is applied only while the tile's ``loading`` is
 1. The change withholds two root edges, so the tile cycle across it lasts two root cycles longer
 than its ratio gives. ``load``, ``loading`` and ``halted`` are timed on ``clk_cluster``, because
-the tile clock is a gated copy of it.
+the tile clock is a gated copy of it. A tile sees ``load`` only at its own edges, so after a load
+handshake the gateway keeps ``load`` low for 7 root cycles, one more than the longest gap between
+tile edges (a divide-by-4 cycle with the two withheld edges), and a ``LOAD`` written sooner waits.
 
 The tree builder balances each divider's clock gate as a sink of its own, and left the tiles'
 registers, which stand a tile's insertion delay behind its clock pin (204 ps at SS and 113 ps at

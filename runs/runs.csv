@@ -43,3 +43,5 @@ cluster_check_7,696be6e,timing check,7.4,0,10.0,,,6957,52948
 cluster_check_8,0c00aa4,timing check,36.7,0,10.1,,,6800,50572
 cluster_check_9,b932201,timing check,21.0,0,10.0,,,6761,49921
 cluster_signoff_8,b932201,sign-off,21.0,0,10.0,0,0,6761,49921
+cluster_check_10,f0f29dd,timing check,75.7,0,10.0,,,,
+cluster_check_11,381783c,timing check,75.7,0,10.1,,,6763,49716
