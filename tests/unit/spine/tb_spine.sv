@@ -1084,6 +1084,69 @@ module tb_spine;
     end
     clear_logs();
 
+    // DIVIDE writes on consecutive cycles while a restart waits out the low time
+    begin
+      int started;
+      int finished;
+      logic [31:0] reply;
+      write_register(1, REG_DIVIDE, 32'd2);
+      load_tile(1, empty);
+      cycles(20);
+      started = loads_started[1];
+      finished = loads_finished[1];
+      watched_periods.delete();
+      write_register(1, REG_LOAD, 32'd0);
+      send_word(1, 32'h0000_0000);
+      send_word(1, 32'h2468_0000);
+      write_register(1, REG_LOAD, 32'd0);
+      write_register(1, REG_DIVIDE, 32'd0);
+      write_register(1, REG_DIVIDE, 32'd1);
+      write_register(1, REG_DIVIDE, 32'd3);
+      write_register(1, REG_DIVIDE, 32'd1);
+      pairs = '{32'h0001_0000, 32'h0000_0033, 32'h0001_0001, 32'h0000_0044};
+      foreach (pairs[position]) begin
+        send_word(1, pairs[position]);
+      end
+      send_word(1, 32'hFFFF_FFFF);
+      inbound.push_back(beat(KIND_STATUS_REQUEST, 1, STAT_STATE, 32'd0));
+      wait_reply(1, STAT_STATE, reply);
+      cycles(300);
+      ok = 1'b1;
+      check(reply != 32'hDEAD_DEAD, "status reply behind the restarted image");
+      check(loads_started[1] - started == 2 && loads_finished[1] - finished == 1 && image_is(1, pairs), "two load starts, one end and the restarted image");
+      status(1, STAT_STATE, value);
+      check(value == 32'h0000_0110, "load ended at divide-by-2");
+      foreach (watched_periods[position]) begin
+        check(watched_periods[position] <= 6 * CLUSTER_PERIOD, $sformatf("tile edges %0t apart", watched_periods[position]));
+      end
+      report("load_restart_divide_writes", ok, $sformatf("started %0d finished %0d state %h, %0d tile periods watched", loads_started[1] - started, loads_finished[1] - finished, value, watched_periods.size()));
+    end
+    clear_logs();
+
+    // a LOAD as the first beat after a short cluster reset, with the tile at divide-by-4 before it
+    begin
+      int finished;
+      write_register(1, REG_DIVIDE, 32'd2);
+      load_tile(1, empty);
+      cycles(20);
+      @(posedge clk_cluster);
+      #300;
+      rst_cluster_n = 1'b0;
+      cycles(3);
+      rst_cluster_n = 1'b1;
+      wait (s_axis_tready);
+      finished = loads_finished[1];
+      pairs = '{32'h0001_0000, 32'h0000_0055, 32'h0001_0001, 32'h0000_0066};
+      load_tile(1, pairs);
+      cycles(100);
+      ok = 1'b1;
+      check(loads_finished[1] - finished == 1 && image_is(1, pairs), "the load after the reset ends with its image");
+      status(1, STAT_STATE, value);
+      check(value == 32'h0000_0000, "load ended at divide-by-1");
+      report("load_after_cluster_reset", ok, $sformatf("state %h", value));
+    end
+    clear_logs();
+
 `endif
 
     for (int id = 0; id < LINKS; id++) begin
