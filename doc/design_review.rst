@@ -10,7 +10,8 @@ to O4 come from the review of the floorplan revision at RTL freeze (the 200 x 40
 rows N1 to N5 from the review of the revised plan by a reviewer who got only the requirements and
 the plan. Rows D1 to D3 come from the same kind of review of the next change, which moved the
 dispatch and arbiter to mid-height, and rows H1 to H5 from the review of the chip floorplan that
-the cluster is handed off for (a channel of the chip below every cluster row). Each
+the cluster is handed off for (a channel of the chip below every cluster row). Rows L1 and L2
+come from the review of the load low time, which keeps ``load`` low after a handshake. Each
 row gives the failing case, the fix made in the plan or the reason for none, and the run that
 covers it.
 
@@ -403,3 +404,27 @@ model results are those of ``make model``, listed in *Ottawa-DSPC plan* (Model c
      - drop-in check, boundary and bus (runs handoff_4 and signoff_2): on each of the west and east edges 272
        inputs tied low and 8 tied high, 280 outputs open; the bus's least margin, +143.7 ps of
        hold at FF, gives 143 ps of ``clk_fabric`` skew
+   * - L1
+     - The 7-cycle low time rests on tile edges at most 6 root cycles apart, which holds only if a
+       ratio change cannot start before the previous one has given an edge. The plan did not say
+       so: with ``DIVIDE`` writes of 1, 2 and 1 taken on consecutive cycles during the low time,
+       each withholding two more edges, the tile would sample no ``load`` at 0 and the restart
+       would hang.
+     - medium
+     - The divider already starts a change only where the old ratio gives an edge and gives an
+       edge at the new ratio before another can start. The interface states this, the bound of
+       6 root cycles between tile edges, and that writing the applied ratio (3 and 2 alike)
+       changes nothing.
+     - spine unit bench run ``load_restart_divide_writes`` (``make unit-spine``), four
+       ``DIVIDE`` writes behind a restart: the load ends, 184 tile cycles all at most 6 root
+       cycles, passes at commit 8daae3e
+   * - L2
+     - A load now starts only on a rising edge of ``load`` seen on the tile clock, and neither
+       document said what the tile's previous sample is when it leaves reset, or that a ``load``
+       raised during a tile's longer reset is not lost.
+     - low
+     - The tile leaves reset with its last sample of ``load`` at 0, so a ``load`` raised during
+       its reset starts a load once it leaves it. The interface states it.
+     - spine unit bench run ``load_after_cluster_reset`` (``make unit-spine``), a ``LOAD`` as
+       the first beat after a short ``rst_cluster_n`` with the tile at divide-by-4 before it,
+       passes at commit 8daae3e

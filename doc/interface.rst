@@ -345,6 +345,8 @@ any other       the data word that follows is discarded
 Each data word replaces exactly one instruction and leaves the other instruction
 of its memory row unchanged. Instructions and switch settings that are not
 loaded keep their old values. A new ``LOAD`` for a tile whose load is in progress restarts it from step 1.
+A tile leaves reset with its last sample of ``load`` at 0, so a ``load`` raised
+while the tile is in reset starts a load once the tile leaves it.
 Instructions written before the restart stay written, and switch settings
 written before it are discarded. A ``LOAD`` for a running tile resets its core,
 so a word that the program has popped and not yet pushed is lost. The quiet period of the switch runs at every
@@ -398,8 +400,10 @@ other                           ignored
 
 After reset every divider is at divide-by-1 and the timeout is disabled. A
 written ratio is stored at once and applied by the tile's divider while the
-tile's ``loading`` is 1. The change stops the tile clock for two
-``clk_cluster`` cycles.
+tile's ``loading`` is 1. A change starts where the old ratio gives a tile edge,
+withholds that edge and the next root edge, and gives an edge at the new ratio
+before another change can start, so tile edges are at most 6 ``clk_cluster``
+cycles apart. Writing the ratio already applied (3 and 2 alike) changes nothing.
 
 Status requests
 ~~~~~~~~~~~~~~~
