@@ -31,10 +31,26 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
 
-# every port
+# tiles as views
+# The tiles are leaf cells at the cluster's own timing and hierarchies in flat timing.
+set tile_views {}
+foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
+  if {![string is true -strict [get_property $tile is_hierarchical]]} {
+    lappend tile_views $tile
+  }
+}
+
+# every port, and the link inputs where the tiles are hierarchies
 set cluster [at_mean_arrival clk_cluster]
-set_input_delay {*}$cluster -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$cluster -min 0 [all_inputs -no_clocks]
+set link_inputs [get_ports {*_rx_data* *_rx_valid}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![llength $tile_views] || [lsearch -exact $link_inputs $port] < 0} {
+    lappend inputs $port
+  }
+}
+set_input_delay {*}$cluster -max 2000 $inputs
+set_input_delay {*}$cluster -min 0 $inputs
 set data_outputs {}
 foreach port [all_outputs] {
   if {![string match *_tx_clk [get_name $port]]} {
@@ -126,14 +142,10 @@ foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
 # In shift the tiles' receive FIFOs are written on the tile clock through the test-mode muxes, so a
 # tile's receive clock pins clock nothing. The tiles' views are written in func and time each side's
 # words only against receive clock pins, which carry clk_cluster here, forwarded by a neighbouring
-# tile or the gateway. Hold from the link inputs is therefore not checked at the tile pins. Flat
-# timing, with the tiles' netlists, checks it against the FIFOs that shift clocks.
-set link_pins {}
-foreach tile [get_cells -quiet -filter "ref_name == dspc_tile"] {
-  if {![string is true -strict [get_property $tile is_hierarchical]]} {
-    lappend link_pins {*}[get_pins "[get_name $tile]/*_rx_data* [get_name $tile]/*_rx_valid"]
-  }
-}
-if {[llength $link_pins]} {
-  set_false_path -hold -from [get_ports {*_rx_data* *_rx_valid}] -to $link_pins
+# tile or the gateway, so they cannot time the link inputs' hold. Where the tiles are views the link
+# inputs are therefore bounded as asynchronous. Flat timing, with the tiles' netlists, times them
+# against the FIFOs that shift clocks, with the 0 to 2.0 ns of every other port.
+if {[llength $tile_views]} {
+  set_max_delay 1000 -ignore_clock_latency -from $link_inputs
+  set_false_path -hold -from $link_inputs
 }

@@ -137,7 +137,7 @@ Port budgets
 ===================================  =============================  ===============  ================  ===============
 ports                                against                        func, in         func, out         shift
 ===================================  =============================  ===============  ================  ===============
-``*_rx_data``, ``*_rx_valid``        ``*_rx_clk`` at the pin        0 to 0.5 ns                        0 to 2.0 ns
+``*_rx_data``, ``*_rx_valid``        ``*_rx_clk`` at the pin        0 to 0.5 ns                        bounded, 1.0 ns
 ``*_tx_data``, ``*_tx_valid``        ``*_tx_clk`` at the pin                         0 to 0.75 ns      0 to 2.0 ns
 ``pass_*``                           ``clk_fabric``, mean arrival   0 to 0.5 ns      0 to 0.5 ns       0 to 2.0 ns
 ``s_axis_*``, ``m_axis_*``           ``clk_fabric``, mean arrival   0 to 0.45 ns     0 to 0.45 ns      0 to 2.0 ns
@@ -150,10 +150,12 @@ ports                                against                        func, in    
 ``clk_cluster`` runs at 1.25 ns in ``func`` and 5.0 ns in ``shift``, ``clk_fabric`` at 1.0 ns,
 and each ``*_rx_clk`` at 1.25 ns. Each ``*_tx_clk`` is generated from ``clk_cluster``.
 ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in ``shift``. In ``shift`` every
-other port, the resets, ``full`` flags and link inputs included, is timed against the mean arrival
-of ``clk_cluster``. The tile's views are written in ``func`` and cannot time a link input's hold
-in ``shift``, so the cluster's own sign-off checks only its setup, and flat timing checks its hold
-against the receive FIFOs that ``shift`` clocks. The tile's own budgets are in *Tile port budgets*.
+other port but the link inputs, the resets and ``full`` flags included, is timed against the mean
+arrival of ``clk_cluster``. The tile's views are written in ``func`` and cannot time a link input's
+hold in ``shift``, so the cluster's constraints bound the link inputs there as asynchronous, which
+departs from the 0 to 2.0 ns of every other port. Flat timing, with the tiles' netlists, times them
+to 0 to 2.0 ns against the receive FIFOs that ``shift`` clocks, and they meet it. The tile's own
+budgets are in *Tile port budgets*.
 
 Links between clusters
 ~~~~~~~~~~~~~~~~~~~~~~

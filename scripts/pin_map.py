@@ -16,10 +16,12 @@ COLUMNS = ["pin", "direction", "edge", "layer", "x_um", "y_um",
            "func_timing", "func_clock", "func_reference", "func_min_ns", "func_max_ns",
            "shift_timing", "shift_clock", "shift_reference", "shift_min_ns", "shift_max_ns"]
 
-# In shift every register runs on clk_cluster, so every port but the clocks and the test straps is
-# timed against its mean arrival, as the shift constraints set it.
+# In shift every register runs on clk_cluster, so every port but the clocks, the test straps and the
+# link inputs is timed against its mean arrival, as the shift constraints set it. The link inputs
+# are bounded there as asynchronous, since the tiles' views cannot time their hold in shift.
 SHIFT_CLOCKS = ("clk_cluster", "*_tx_clk")
 SHIFT_STRAPS = ("test_mode", "scan_en")
+SHIFT_ASYNCHRONOUS = ("*_rx_data", "*_rx_valid")
 
 # DEF orientations as (a, b, c, d): x' = a x + b y, y' = c x + d y
 ORIENTATIONS = {
@@ -298,6 +300,9 @@ def map_pins(die, pins, rules, link_edges, entries):
             budgets["shift"] = None
         elif base in SHIFT_STRAPS:
             shift = ("static", "", "")
+            budgets["shift"] = None
+        elif any(fnmatch.fnmatchcase(base, pattern) for pattern in SHIFT_ASYNCHRONOUS):
+            shift = ("asynchronous", "", "")
             budgets["shift"] = None
         elif shift_budget is None:
             faults.append(f"{name}: no [[timing.port]] entry gives it a budget in shift")
