@@ -8,6 +8,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import UNSCANNED  # noqa: E402
+
 # targets of the plan, by level
 TARGETS = {
     "tile": {
@@ -39,11 +42,6 @@ TARGETS = {
         "bank_channel": False,
     },
 }
-
-# The Gray write pointers of the link receive FIFOs take the receiver's reset asynchronously, because
-# their clock is the sender's gated clock, and the kit has no scan flop with an asynchronous reset.
-# They are the only flops left off the chains: six bits for each tile FIFO, five for each gateway one.
-UNSCANNED = r"(^|[/.])(u_rx|u_receiver)\.write_pointer_gray\[\d+\]"
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 

@@ -28,6 +28,12 @@ DIRECTIONS = {"input", "output", "inout"}
 class NetlistError(Exception):
     pass
 
+# The Gray write pointers of the link receive FIFOs take the receiver's reset asynchronously, because
+# their clock is the sender's gated clock, and the kit has no scan flop with an asynchronous reset.
+# They are the only flops left off the chains: six bits for each tile FIFO, five for each gateway one.
+UNSCANNED = r"(^|[/.])(u_rx|u_receiver)\.write_pointer_gray\[\d+\]"
+
+
 
 def tokenize(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -514,7 +520,7 @@ def main():
     parser.add_argument("--max-length", type=int, default=1500)
     parser.add_argument("--table", help="write 'chain length parity' lines for the shift testbench")
     parser.add_argument("--json", help="write every chain with its flops in order")
-    parser.add_argument("--unscanned", required=True,
+    parser.add_argument("--unscanned", default=UNSCANNED,
                         help="regular expression for the flops that may stay off the chains, matched in their full names")
     arguments = parser.parse_args()
 
