@@ -53,40 +53,40 @@ figures cover any height between the two below, and ``make drop-in`` checks both
   x = 86.4 um and below and at x = 113.5 um and above. A height H gives floor(H / 0.048) +
   floor(H / 0.064) tracks, 186 at 5.13 um and 181 at 18 rows (4.86 um). The row's through wiring
   to the next clusters comes on top of this.
-* Greatest: 119 rows (32.13 um). A crossing wire loads its output with the wire and the
+* Greatest: 142 rows (38.34 um). A crossing wire loads its output with the wire and the
   partner's input, against the 10 fF that the outputs are signed off with. With the kit's
   figures for M5 (0.172 fF/um, 19.3 ohm/um) and M7 (0.147 fF/um, 12.5 ohm/um) and the largest
   input capacitance of each partner pin over SS, TT and FF in the cluster's views, the first
-  output to reach 10 fF is ``pass_south_out[136]`` on M5, whose partner ``pass_south_in[136]``
-  takes 4.45 fF, at 32.3 um of wire. The links and the bus close at both heights (below).
+  output to reach 10 fF is ``pass_south_out[138]`` on M5, with its partner ``pass_south_in[138]``,
+  at 38.4 um of wire. The links and the bus close at both heights (below).
 
 Timing across the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make drop-in`` times two copies beside each other and two above each other with the channel's
 wire on every crossing, as a distributed RC of the pin's layer at the kit's figures, at SS, TT
-and FF and at the least and greatest heights. In run handoff_4 (commit 029d26f), and with the same figures in run signoff_2 (713e151):
+and FF and at the least and greatest heights. In run signoff_4 (commit e4a5650):
 
 =================  ======================  ===================  =================
 placing            group                   setup, worst (SS)    hold, worst (FF)
 =================  ======================  ===================  =================
-beside, no gap     east to west links      +447.1 ps            +121.2 ps
-beside, no gap     west to east links      +443.9 ps            +120.6 ps
-above, 19 rows     north to south links    +370.6 ps            +124.5 ps
-above, 19 rows     south to north links    +327.7 ps            +149.4 ps
-above, 19 rows     ``pass_north_in``       +390.0 ps            +157.0 ps
-above, 19 rows     ``pass_south_in``       +411.7 ps            +143.7 ps
-above, 119 rows    north to south links    +362.1 ps            +128.0 ps
-above, 119 rows    south to north links    +329.2 ps            +153.3 ps
-above, 119 rows    ``pass_north_in``       +366.1 ps            +166.1 ps
-above, 119 rows    ``pass_south_in``       +386.7 ps            +153.6 ps
+beside, no gap     east to west links      +435.5 ps            +92.1 ps
+beside, no gap     west to east links      +436.2 ps            +90.7 ps
+above, 19 rows     north to south links    +431.9 ps            +94.5 ps
+above, 19 rows     south to north links    +324.0 ps            +130.8 ps
+above, 19 rows     ``pass_north_in``       +332.0 ps            +156.4 ps
+above, 19 rows     ``pass_south_in``       +350.0 ps            +129.9 ps
+above, 142 rows    north to south links    +429.0 ps            +95.5 ps
+above, 142 rows    south to north links    +318.1 ps            +132.8 ps
+above, 142 rows    ``pass_north_in``       +311.0 ps            +166.5 ps
+above, 142 rows    ``pass_south_in``       +330.7 ps            +135.2 ps
 =================  ======================  ===================  =================
 
 The fabric clock skew that the chip may leave between two abutted clusters is the least margin of
 the bus in either direction: a later clock in the upper cluster takes from the hold of the bus
 that enters it and from the setup of the bus that leaves it. The least is the hold of ``pass_south_in`` at
-FF with the least height, +143.7 ps, against a least setup of +366.1 ps, so the chip may leave up
-to 143 ps of ``clk_fabric`` skew between two abutted clusters in either direction.
+FF with the least height, +129.9 ps, against a least setup of +311.0 ps, so the chip may leave up
+to 129 ps of ``clk_fabric`` skew between two abutted clusters in either direction.
 
 ``full`` is asynchronous at both ends, and the loop of a link between two clusters (forwarded
 clock from the sending tile's clock gate to the receiving write side, ``full`` from the receiving
@@ -94,11 +94,11 @@ tile's register to the sender's first synchronizer stage) must stay within 2.5 n
 own segments take at most 1.15 ns, which leaves 0.2 ns for the two crossings. The check sums, for
 every east-west and north-south link, the sending cluster's segments and the receiving cluster's
 segments as the flat timing measures them at the edge ports with the outputs loaded at 10 fF,
-and both crossings as the wire's delay into the partner pin. In runs handoff_4
-and signoff_2 every one of the 24 loops (16 east-west, 8 north-south) closes with more than 1.7 ns to spare.
-The worst is ``south0_net1`` into ``north0_net1`` across the channel: 327.6 ps in the sending
-cluster, 425.6 ps in the receiving one, and 0.3 ps of crossings at 19 rows or 4.8 ps at 119 rows,
-753.5 and 758.0 ps in all. Each cluster's part stays under 430 ps against its 1.15 ns.
+and both crossings as the wire's delay into the partner pin. In run signoff_4 every one of the
+24 loops (16 east-west, 8 north-south) closes with more than 1.7 ns to spare. The worst is
+``south1_net2`` into ``north1_net2`` across the channel: 270.4 ps in the sending cluster, 454.3 ps
+in the receiving one, and 0.3 ps of crossings at 19 rows or 6.5 ps at 142 rows, 725.0 and
+731.2 ps in all. Each cluster's part stays under 460 ps against its 1.15 ns.
 
 Pin map
 -------
@@ -227,29 +227,28 @@ the hand-off phase (VDD rows at 12.5 + 50j um, VSS rows at 37.5 + 50j um). ``mak
 cluster-ir-phases`` runs the sign-off command's grid, power and drop checks at each, with the sum
 with the tile's drop.
 
-In runs handoff_4 (commits 029d26f and 713e151) and signoff_2 (713e151), with each tile's 27.2 mW and the tile's own drop
-of 0.50% (VDD) and 0.86% (VSS):
+In run signoff_4 (commit e4a5650), with each tile's 27.2 mW and the tile's own drop of 0.50% (VDD)
+and 0.86% (VSS):
 
 ==================================  ===============  ===============  ==============
 bumps moved up, bounding            VDD, cluster     VSS, cluster     larger sum
 ==================================  ===============  ===============  ==============
 0 (hand-off phase)                  1.44%            1.76%            2.62%
-8.08 um (VDD, tiles)                1.68%            1.65%            2.51%
-10.58 um (VSS, south edge)          1.61%            1.81%            2.68%
+8.08 um (VDD, tiles)                1.69%            1.48%            2.35%
+10.58 um (VSS, south edge)          1.61%            1.54%            2.40%
 13.08 um (VDD, tiles)               1.71%            1.39%            2.26%
-15.58 um (VSS, north edge)          1.61%            1.52%            2.39%
-33.08 um (VDD, south edge)          1.76%            1.81%            2.67%
-35.58 um (VSS, tiles)               1.17%            1.91%            2.77%
+15.58 um (VSS, north edge)          1.62%            1.52%            2.39%
+33.08 um (VDD, south edge)          1.36%            1.81%            2.67%
+35.58 um (VSS, tiles)               1.16%            1.91%            2.77%
 38.08 um (VDD, north edge)          1.20%            1.82%            2.69%
-40.58 um (VSS, tiles)               1.16%            1.92%            2.78%
+40.58 um (VSS, tiles)               1.16%            1.92%            2.79%
 ==================================  ===============  ===============  ==============
 
 The worst phase is the bumps moved up by 40.58 um (VSS rows at 28.08 + 50j um), where the VSS
-drop is 1.92% against the cluster's 2.0%, at the west tile of the south row (``u_tile_w0``),
-whose mid-height row then stands about 22 um from the nearest row of VSS feed points, and the sum with the tile
-is 2.78% against 3%. The proxy ranked that phase second for the tiles' rows, after 35.58 um
-(1.91%), which is why the survey names every set near the worst. The grid holds at every phase,
-so it was not changed, and the bump phase is no longer an assumption of the hand-off.
+drop is 1.92% against the cluster's 2.0%, and the sum with the tile is 2.79% against 3%. The proxy
+ranked that phase second for the tiles' rows, after 35.58 um (1.91%), which is why the survey
+names every set near the worst. The grid holds at every phase, so it was not changed, and the bump
+phase is no longer an assumption of the hand-off.
 
 Of the 3% static drop allowed from the feed points to any cell, the cluster takes 2.0% and each
 tile 1.0%. The drop from the package to the bumps is the chip's.

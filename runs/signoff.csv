@@ -1,20 +1,20 @@
 name,figure,value
 cluster,bench_multiply_words_per_kcycle,985
 cluster,bench_stream_words_per_kcycle,985
-cluster,cell_area_um2,6761.08
+cluster,cell_area_um2,6762.83
 cluster,core_area_um2,78753.7
 cluster,die_area_um2,80000
-cluster,excepted_endpoints,16816
-cluster,exceptions,44
-cluster,hold_slack_ns,0.010021
+cluster,excepted_endpoints,16810
+cluster,exceptions,42
+cluster,hold_slack_ns,0.010056
 cluster,max_delays_ns,3.6
 cluster,multicycles,2
 cluster,period_ns,1.25
-cluster,power_mw,250.195
-cluster,setup_slack_ns,0.020991
-cluster,synth_cells,28216
-cluster,timed_endpoints,40796
-cluster,wire_length_um,574091
+cluster,power_mw,250.451
+cluster,setup_slack_ns,0.075742
+cluster,synth_cells,28384
+cluster,timed_endpoints,40894
+cluster,wire_length_um,575525
 tile,bench_multiply_words_per_kcycle,985
 tile,bench_stream_words_per_kcycle,985
 tile,cell_area_um2,2072.47
