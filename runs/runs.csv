@@ -47,3 +47,5 @@ cluster_check_10,f0f29dd,timing check,75.7,0,10.0,,,,
 cluster_check_11,381783c,timing check,75.7,0,10.1,,,6763,49716
 tile_signoff_17,e4a5650,sign-off,26.3,0,6.1,0,0,3681,13912
 cluster_signoff_9,e4a5650,sign-off,75.7,0,10.1,0,0,6763,49716
+tile_signoff_18,8dce997,sign-off,26.3,0,6.1,0,0,3681,13912
+cluster_signoff_10,8dce997,sign-off,75.7,0,10.1,0,0,6763,49716

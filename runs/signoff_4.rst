@@ -35,8 +35,8 @@ same build both then passed::
   seed 1: dspc_reset_x_tb: passed, 9375 samples, fabric phase 50 ps, release at cluster cycle 64
   (seeds 2 to 4 passed as well)
 
-So no single whole run of this layout has passed every target. A second whole run on a clean
-clone of 1026992 (signoff_5) was started for that.
+So this run did not pass every target. The whole run that did is signoff_5
+(``runs/signoff_5.rst``), on a clean clone of 8dce997, which carries 1026992.
 
 Figures
 -------

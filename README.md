@@ -19,46 +19,44 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 Figures come from the sign-off command or the project's own checks, on the runs named in
 [runs/runs.csv](runs/runs.csv), and slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless
 stated. The memory macros have typical views only, so figures that rest on them are estimates.
-Every figure below is from run signoff_4, one `make signoff` on a clean checkout of commit e4a5650
-(tile_signoff_17 and cluster_signoff_9, then the project's checks); its record is
-[runs/signoff_4.rst](runs/signoff_4.rst).
+Every figure below is from run signoff_5, one `make signoff` on a clean checkout of commit 8dce997
+(tile_signoff_18 and cluster_signoff_10, then the project's checks); its record is
+[runs/signoff_5.rst](runs/signoff_5.rst).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists; spine unit bench 20 and 4 runs, load restarts at divided clocks included | tile_signoff_17, cluster_signoff_9; e4a5650; `make unit-spine` at 8daae3e |
-| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_9 |
-| mutants | 26 of 30 caught, 14 of 20 in control | cluster 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_9 |
-| coverage | 90% of lines and branches | 99.1% of lines and 98.4% of branches (cluster bench) | cluster_signoff_9 |
-| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +26.3 ps, hold +6.1 ps, both modes, SS, TT, FF | tile_signoff_17 |
-| cluster clock, top | as above, fabric clock 1.0 GHz | setup +75.7 ps, hold +10.1 ps, both modes, SS, TT, FF; clock slew 34.3 ps at TT; `clk_fabric` port skew 25.1 ps | cluster_signoff_9 |
-| flat timing, 8 placements | every mode and corner, ports within budget | every session passes; setup +26.1 ps, hold +6.1 ps; every tile port within budget (worst link input 516.0 ps against 550 ps) | flat-timing in signoff_4 |
-| `full` paths | at most 2.5 ns flat | 566.1 ps worst (tile to tile, column) | flat-timing in signoff_4 |
-| port budgets in `shift` | 0 to 2.0 ns on every cluster port | met but for the 792 link inputs, which the cluster bounds as asynchronous (a listed departure); flat timing times them to 0 to 2.0 ns and passes | cluster_signoff_9; flat-timing in signoff_4; runs/shift_ports_1.rst |
-| tile port budgets | one set, held to the tile's constraints | `make tile-budgets` passes (146 port settings, the receive-clock exception) | tile-budgets in signoff_4 |
-| full scan | every flop on a chain | missed by 136 flops: the Gray write pointers of the link receive FIFOs (12 a tile, 40 in the spine), which take an asynchronous reset that no kit scan flop has; any other flop without scan fails the check | targets in signoff_4 |
-| chip floorplan (drop-in) | links, bus and `full` loops close between clusters abutted east to west and across the chip's channel below each row | 560 east-west pairs abut; 856 north-south pairs cross the channel straight at 19 rows (least, 5.13 um) and 142 rows (greatest, 38.34 um), and 186 pins face it; links and bus close at SS, TT and FF; 24 `full` loops, worst 731.2 ps against 2.5 ns; `clk_fabric` skew between clusters up to 129 ps | drop-in in signoff_4 |
-| cells | about 209,000 | 161,012 (8 x 13,912 + 49,716) | targets in signoff_4 |
-| SRAM macros | 42 | 42 | targets in signoff_4 |
-| tile size | 24,000 cells planned | 11,283 synthesized, 13,912 placed (1,094 hold buffers, 1,178 repeaters) | tile_signoff_17; cells-goals in signoff_4 |
-| spine size | 17,000 cells planned | 28,384 synthesized, 49,716 placed (2,135 hold buffers, 18,570 repeaters) | cluster_signoff_9; cells-goals in signoff_4 |
-| SLVT share | at most 28% | 12.0% | targets in signoff_4 |
-| tile utilization | 53% at the start | 52.2% | targets in signoff_4 |
-| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets in signoff_4; tile_signoff_17 |
-| channels | at most 10 um | 3.996 um | targets in signoff_4 |
-| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets in signoff_4 |
-| IR drop | 3% flat, 1.0% tile, 2.0% cluster, at every bump phase | tile 0.50% (VDD), 0.86% (VSS); cluster at the hand-off phase 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW, sum 1.94%, 2.62%; at the worst of eight bounding phases in y (bumps 40.58 um up) VSS 1.92%, sum 2.79% | tile_signoff_17; cluster_signoff_9; ir-sum and cluster-ir-phases in signoff_4 |
-| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_17; cluster_signoff_9 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_17, cluster_signoff_9; e4a5650 |
+| function | testbench passes, RTL and netlists | 12 of 12 runs on the cluster and every tile copy; gate simulation of both levels' netlists; spine unit bench 20 and 4 runs, load restarts at divided clocks included | tile_signoff_18, cluster_signoff_10; 8dce997; `make unit-spine` at 8daae3e |
+| sustained stream | at least 500 words per 1,000 cycles | 985 | cluster_signoff_10 |
+| mutants | 26 of 30 caught, 14 of 20 in control | cluster 27 of 30 and 20 of 20 (seed 1); survivors 6, 8 and 26 shown equivalent by proofs outside the sign-off command (runs/mutant_survivors_1.rst, runs/mutant_survivors_2.rst) | cluster_signoff_10 |
+| coverage | 90% of lines and branches | 99.1% of lines and 98.4% of branches (cluster bench) | cluster_signoff_10 |
+| cluster clock, tile | 800 MHz, 40 ps setup uncertainty, hold at SS and FF | setup +26.3 ps, hold +6.1 ps, both modes, SS, TT, FF | tile_signoff_18 |
+| cluster clock, top | as above, fabric clock 1.0 GHz | setup +75.7 ps, hold +10.1 ps, both modes, SS, TT, FF; clock slew 34.3 ps at TT; `clk_fabric` port skew 25.1 ps | cluster_signoff_10 |
+| flat timing, 8 placements | every mode and corner, ports within budget | every session passes; setup +26.1 ps, hold +6.1 ps; every tile port within budget (worst link input 516.0 ps against 550 ps) | flat-timing in signoff_5 |
+| `full` paths | at most 2.5 ns flat | 566.1 ps worst (tile to tile, column) | flat-timing in signoff_5 |
+| port budgets in `shift` | 0 to 2.0 ns on every cluster port | met but for the 792 link inputs, which the cluster bounds as asynchronous (a listed departure); flat timing times them to 0 to 2.0 ns and passes | cluster_signoff_10; flat-timing in signoff_5; runs/shift_ports_1.rst |
+| tile port budgets | one set, held to the tile's constraints | `make tile-budgets` passes (146 port settings, the receive-clock exception) | tile-budgets in signoff_5 |
+| full scan | every flop on a chain | missed by 136 flops: the Gray write pointers of the link receive FIFOs (12 a tile, 40 in the spine), which take an asynchronous reset that no kit scan flop has; any other flop without scan fails the check | targets in signoff_5 |
+| chip floorplan (drop-in) | links, bus and `full` loops close between clusters abutted east to west and across the chip's channel below each row | 560 east-west pairs abut; 856 north-south pairs cross the channel straight at 19 rows (least, 5.13 um) and 142 rows (greatest, 38.34 um), and 186 pins face it; links and bus close at SS, TT and FF; 24 `full` loops, worst 731.2 ps against 2.5 ns; `clk_fabric` skew between clusters up to 129 ps | drop-in in signoff_5 |
+| cells | about 209,000 | 161,012 (8 x 13,912 + 49,716) | targets in signoff_5 |
+| SRAM macros | 42 | 42 | targets in signoff_5 |
+| tile size | 24,000 cells planned | 11,283 synthesized, 13,912 placed (1,094 hold buffers, 1,178 repeaters) | tile_signoff_18; cells-goals in signoff_5 |
+| spine size | 17,000 cells planned | 28,384 synthesized, 49,716 placed (2,135 hold buffers, 18,570 repeaters) | cluster_signoff_10; cells-goals in signoff_5 |
+| SLVT share | at most 28% | 12.0% | targets in signoff_5 |
+| tile utilization | 53% at the start | 52.2% | targets in signoff_5 |
+| outline | about 1:2, die area at most 84,000 um2 | 200 x 400 um (80,000 um2), 1:2.00; tile 61.992 x 94.5 um (5,858 um2) | targets in signoff_5; tile_signoff_18 |
+| channels | at most 10 um | 3.996 um | targets in signoff_5 |
+| pass-through | at most 3 fabric cycles | 3, two stations a direction | bench; targets in signoff_5 |
+| IR drop | 3% flat, 1.0% tile, 2.0% cluster, at every bump phase | tile 0.50% (VDD), 0.86% (VSS); cluster at the hand-off phase 1.44% (VDD), 1.76% (VSS) with each tile's 27.2 mW, sum 1.94%, 2.62%; at the worst of eight bounding phases in y (bumps 40.58 um up) VSS 1.92%, sum 2.79% | tile_signoff_18; cluster_signoff_10; ir-sum and cluster-ir-phases in signoff_5 |
+| DRC, LVS | no class beyond a stock block's | tile clean; cluster LVS clean, DRC no class beyond a stock block's | tile_signoff_18; cluster_signoff_10 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster PASS | tile_signoff_18, cluster_signoff_10; 8dce997 |
 
-Main is not signed off as a whole. Run signoff_4 gave SIGNOFF PASS at both levels and passed every
-project check but two: `scan-shift-routed` and `four-state-routed` stopped because the shift step's
-call of the scan tracer lacked an argument that the tracer had just been given. With that fixed
-(commit 1026992) both passed on the same build, and no whole run has yet passed at that commit. Two
-items stand in `signoff/pending`: full scan misses the 136 write-pointer flops, and the link inputs
-are bounded as asynchronous in `shift` at the cluster instead of timed to the limit's 0 to 2.0 ns,
-because the tiles' views, written in `func`, cannot time their hold there (flat timing times them
-to the limit and passes). The same 136 flops are off the chains in every earlier layout, release
-1.1 included.
+Run signoff_5 gave SIGNOFF PASS at both levels and passed every project check in one whole run
+at commit 8dce997. Two items stand as misses in `signoff/pending`: full scan misses the 136
+write-pointer flops, and the link inputs are bounded as asynchronous in `shift` at the cluster
+instead of timed to the limit's 0 to 2.0 ns, because the tiles' views, written in `func`, cannot
+time their hold there (flat timing times them to the limit and passes). The same 136 flops are off
+the chains in every earlier layout, release 1.1 included. No release run (`signoff run --release`)
+has been made of this commit.
 
 The design on main differs from release 1.1 in the gateway's load handshake: after a handshake
 `load` stays low for 7 `clk_cluster` cycles, so that a tile at a divided clock sees a `LOAD` that
